@@ -1,0 +1,754 @@
+// Slice testbench: bank traffic against a cycle model, and labels through the lane ports
+module osd_slice_tb;
+
+  // clock
+  real period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 0.8888;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0 * 1ns) clk = ~clk;
+  end
+
+  // device under test
+  logic        rst_n;
+  logic        seg_valid;
+  logic        seg_ready;
+  logic [63:0] seg_data;
+  logic        seg_last;
+  logic [4:0]  seg_box;
+  logic        wr_valid;
+  logic        wr_ready;
+  logic [13:0] wr_addr;
+  logic [63:0] wr_data;
+  logic        bank_wr_valid;
+  logic        bank_wr_ready;
+  logic [10:0] bank_wr_addr;
+  logic [63:0] bank_wr_data;
+  logic        bank_rd_valid;
+  logic [10:0] bank_rd_addr;
+  logic        rd_valid;
+  logic [63:0] rd_data;
+  logic        lane_busy;
+  logic        lane_overflow;
+  logic        scan_en;
+  logic [1:0]  scan_in;
+  logic [1:0]  scan_out;
+
+  osd_slice dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .seg_valid    (seg_valid),
+    .seg_ready    (seg_ready),
+    .seg_data     (seg_data),
+    .seg_last     (seg_last),
+    .seg_box      (seg_box),
+    .wr_valid     (wr_valid),
+    .wr_ready     (wr_ready),
+    .wr_addr      (wr_addr),
+    .wr_data      (wr_data),
+    .bank_wr_valid(bank_wr_valid),
+    .bank_wr_ready(bank_wr_ready),
+    .bank_wr_addr (bank_wr_addr),
+    .bank_wr_data (bank_wr_data),
+    .bank_rd_valid(bank_rd_valid),
+    .bank_rd_addr (bank_rd_addr),
+    .rd_valid     (rd_valid),
+    .rd_data      (rd_data),
+    .lane_busy    (lane_busy),
+    .lane_overflow(lane_overflow),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // error reporting
+  int errors;
+  longint cycle;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // bank side cycle model
+  // Stepped on every rising edge from the inputs the bench drove before it;
+  // its outputs are compared with the slice after the edge.
+  logic        model_rst_n_q;
+  logic        model_rd_valid;
+  logic [10:0] model_rd_addr;
+  logic        model_wr_valid;
+  logic [10:0] model_wr_addr;
+  logic [63:0] model_wr_data;
+  logic [74:0] model_buffer [$];
+  logic        model_slot_valid [8];
+  logic [7:0]  model_slot_row [8];
+  logic [63:0] model_slot_data [8];
+  logic        model_request [8];
+  logic        model_request_write [8];
+  logic [7:0]  model_request_row [8];
+  logic [63:0] model_request_data [8];
+  logic [63:0] model_memory [2048];
+  logic        model_sram_valid;
+  logic [63:0] model_sram_data;
+  logic        model_return_valid;
+  logic [63:0] model_return_data;
+  logic        model_rd_valid_out;
+  logic [63:0] model_rd_data_out;
+  logic        model_credit_out;
+
+  initial begin
+    model_rst_n_q = 1'b0;
+    model_rd_valid = 1'b0;
+    model_rd_addr = '0;
+    model_wr_valid = 1'b0;
+    model_wr_addr = '0;
+    model_wr_data = '0;
+    model_sram_valid = 1'b0;
+    model_sram_data = '0;
+    model_return_valid = 1'b0;
+    model_return_data = '0;
+    model_rd_valid_out = 1'b0;
+    model_rd_data_out = '0;
+    model_credit_out = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      model_slot_valid[bank] = 1'b0;
+      model_slot_row[bank] = '0;
+      model_slot_data[bank] = '0;
+      model_request[bank] = 1'b0;
+      model_request_write[bank] = 1'b0;
+      model_request_row[bank] = '0;
+      model_request_data[bank] = '0;
+    end
+    for (int word = 0; word < 2048; word++) begin
+      model_memory[word] = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic        reset_active;
+    logic        head_valid;
+    logic [10:0] head_addr;
+    logic [63:0] head_data;
+    logic        pop;
+    logic        read_here;
+    logic        write_here;
+    logic        accept;
+    logic        issue_write;
+    logic        sram_valid;
+    logic [63:0] sram_data;
+
+    reset_active = !model_rst_n_q;
+    model_rst_n_q = rst_n;
+
+    head_valid = model_buffer.size() != 0;
+    head_addr = head_valid ? model_buffer[0][74:64] : '0;
+    head_data = head_valid ? model_buffer[0][63:0] : '0;
+
+    // output registers
+    pop = 1'b0;
+    for (int bank = 0; bank < 8; bank++) begin
+      read_here = model_rd_valid && (model_rd_addr[2:0] == 3'(bank));
+      write_here = head_valid && (head_addr[2:0] == 3'(bank));
+      if (write_here && !(read_here && model_slot_valid[bank])) begin
+        pop = 1'b1;
+      end
+    end
+    model_rd_valid_out = reset_active ? 1'b0 : model_return_valid;
+    model_rd_data_out = reset_active ? 64'd0 : model_return_data;
+    model_credit_out = reset_active ? 1'b0 : pop;
+
+    // read data register
+    model_return_valid = reset_active ? 1'b0 : model_sram_valid;
+    model_return_data = model_sram_data;
+
+    // banks act on the request registers, also in reset
+    sram_valid = 1'b0;
+    sram_data = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      if (model_request[bank] && model_request_write[bank]) begin
+        model_memory[{model_request_row[bank], 3'(bank)}] = model_request_data[bank];
+      end else if (model_request[bank]) begin
+        sram_valid = 1'b1;
+        sram_data = model_memory[{model_request_row[bank], 3'(bank)}];
+      end
+    end
+    model_sram_valid = reset_active ? 1'b0 : sram_valid;
+    model_sram_data = reset_active ? 64'd0 : sram_data;
+
+    // controllers
+    for (int bank = 0; bank < 8; bank++) begin
+      read_here = model_rd_valid && (model_rd_addr[2:0] == 3'(bank));
+      write_here = head_valid && (head_addr[2:0] == 3'(bank));
+      accept = write_here && !(read_here && model_slot_valid[bank]);
+      issue_write = !read_here && (model_slot_valid[bank] || write_here);
+      model_request[bank] = !reset_active && (read_here || issue_write);
+      model_request_write[bank] = !reset_active && issue_write;
+      if (read_here) begin
+        model_request_row[bank] = model_rd_addr[10:3];
+      end else if (issue_write && model_slot_valid[bank]) begin
+        model_request_row[bank] = model_slot_row[bank];
+        model_request_data[bank] = model_slot_data[bank];
+      end else if (issue_write) begin
+        model_request_row[bank] = head_addr[10:3];
+        model_request_data[bank] = head_data;
+      end
+      if (reset_active) begin
+        model_slot_valid[bank] = 1'b0;
+      end else if (accept && (read_here || model_slot_valid[bank])) begin
+        model_slot_valid[bank] = 1'b1;
+        model_slot_row[bank] = head_addr[10:3];
+        model_slot_data[bank] = head_data;
+      end else if (issue_write) begin
+        model_slot_valid[bank] = 1'b0;
+      end
+    end
+
+    // bank-write buffer
+    if (reset_active) begin
+      model_buffer.delete();
+    end else begin
+      if (pop) begin
+        void'(model_buffer.pop_front());
+      end
+      if (model_wr_valid) begin
+        model_buffer.push_back({model_wr_addr, model_wr_data});
+      end
+      if (model_buffer.size() > 4) begin
+        fail("bank-write buffer holds more than 4 beats");
+      end
+    end
+
+    // input registers
+    model_rd_valid = bank_rd_valid;
+    model_rd_addr = bank_rd_addr;
+    model_wr_valid = bank_wr_valid;
+    model_wr_addr = bank_wr_addr;
+    model_wr_data = bank_wr_data;
+  end
+
+  // bank port checks
+  logic check_banks;
+
+  always @(negedge clk) begin
+    if (check_banks) begin
+      if (rd_valid !== model_rd_valid_out) begin
+        fail($sformatf("rd_valid %b, model %b", rd_valid, model_rd_valid_out));
+      end else if (rd_valid && rd_data !== model_rd_data_out) begin
+        fail($sformatf("rd_data %h, model %h", rd_data, model_rd_data_out));
+      end
+      if (!rd_valid && rd_data !== 64'd0) begin
+        fail($sformatf("rd_data %h while rd_valid is 0", rd_data));
+      end
+      if (bank_wr_ready !== model_credit_out) begin
+        fail($sformatf("bank_wr_ready %b, model %b", bank_wr_ready, model_credit_out));
+      end
+    end
+  end
+
+  // read latency and known read data
+  // Each sampled read is queued with the edge that sampled it and, where the
+  // bench knows it, the word it must return.
+  longint      read_issue_cycle [$];
+  logic        read_issue_known [$];
+  logic [63:0] read_issue_word [$];
+  logic [10:0] read_issue_addr [$];
+  logic        read_expect_known;
+  logic [63:0] read_expect_word;
+  longint      last_reset_cycle;
+  int          reads_returned;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      last_reset_cycle <= cycle;
+    end else if (bank_rd_valid) begin
+      read_issue_cycle.push_back(cycle + 1);
+      read_issue_known.push_back(read_expect_known);
+      read_issue_word.push_back(read_expect_word);
+      read_issue_addr.push_back(bank_rd_addr);
+    end
+  end
+
+  always @(negedge clk) begin
+    logic        due;
+    logic        known;
+    logic [63:0] word;
+    due = (read_issue_cycle.size() != 0) && (cycle - read_issue_cycle[0] >= 4);
+    if (check_banks && rd_valid === 1'b1) begin
+      reads_returned++;
+      if (!due) begin
+        fail("rd_valid earlier than 4 clocks after a read");
+      end else begin
+        if (cycle - read_issue_cycle[0] != 4) begin
+          fail($sformatf("read returned %0d clocks after the slice sampled it", cycle - read_issue_cycle[0]));
+        end
+        known = read_issue_known[0];
+        word = read_issue_word[0];
+        if (known && rd_data !== word) begin
+          fail($sformatf("rd_data %h, expected %h (address %0d)", rd_data, word, read_issue_addr[0]));
+        end
+      end
+    end else if (due && cycle - last_reset_cycle > 8) begin
+      fail("read not returned 4 clocks after the slice sampled it");
+    end
+    if (due) begin
+      void'(read_issue_cycle.pop_front());
+      void'(read_issue_known.pop_front());
+      void'(read_issue_word.pop_front());
+      void'(read_issue_addr.pop_front());
+    end
+  end
+
+  // bank write sender: credits and the last value written to each word
+  int          bank_credits;
+  int          bank_writes_sent;
+  int          bank_credits_returned;
+  logic [63:0] last_written [2048];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      bank_credits <= 4;
+    end else begin
+      bank_credits <= bank_credits - ((bank_wr_valid === 1'b1) ? 1 : 0) + ((bank_wr_ready === 1'b1) ? 1 : 0);
+      if (bank_wr_ready === 1'b1) begin
+        bank_credits_returned <= bank_credits_returned + 1;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (bank_credits > 4) begin
+      fail($sformatf("bank write credits %0d above 4", bank_credits));
+    end
+  end
+
+  task automatic idle_banks();
+    bank_wr_valid = 1'b0;
+    bank_rd_valid = 1'b0;
+  endtask
+
+  // drives one cycle of bank traffic; call at a falling edge
+  task automatic drive_banks(input logic do_read, input logic [10:0] read_addr,
+                             input logic do_write, input logic [10:0] write_addr,
+                             input logic [63:0] write_data);
+    bank_rd_valid = do_read && rst_n;
+    bank_rd_addr = read_addr;
+    bank_wr_valid = do_write && rst_n && (bank_credits > 0);
+    bank_wr_addr = write_addr;
+    bank_wr_data = write_data;
+    read_expect_known = 1'b0;
+    if (bank_wr_valid) begin
+      bank_writes_sent++;
+      last_written[write_addr] = write_data;
+    end
+  endtask
+
+  task automatic drive_read(input logic [10:0] read_addr, input logic [63:0] expected);
+    drive_banks(1'b1, read_addr, 1'b0, '0, '0);
+    read_expect_known = 1'b1;
+    read_expect_word = expected;
+  endtask
+
+  task automatic drain_banks();
+    int timeout;
+    @(negedge clk);
+    idle_banks();
+    timeout = 0;
+    while ((bank_credits < 4 || read_issue_cycle.size() != 0) && timeout < 100) begin
+      @(negedge clk);
+      timeout++;
+    end
+    repeat (4) @(negedge clk);
+    if (bank_credits != 4) begin
+      fail($sformatf("bank write credits %0d after draining", bank_credits));
+    end
+  endtask
+
+  function automatic logic [63:0] random_word();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  // hot addresses in banks 2 and 5 make reads and writes meet
+  function automatic logic [10:0] pick_addr(input int hot_percent);
+    logic [10:0] addr;
+    if (int'($urandom_range(99)) < hot_percent) begin
+      addr = {5'($urandom_range(3)), 3'd0, ($urandom_range(1) == 0) ? 3'd2 : 3'd5};
+    end else begin
+      addr = 11'($urandom());
+    end
+    return addr;
+  endfunction
+
+  // fill every word so that later reads have a known value
+  task automatic fill_banks();
+    int word;
+    word = 0;
+    while (word < 2048) begin
+      @(negedge clk);
+      drive_banks(1'b0, '0, 1'b1, 11'(word), random_word());
+      if (bank_wr_valid) begin
+        word++;
+      end
+    end
+    drain_banks();
+  endtask
+
+  // a read and a write to one word sampled together: the read sees the old word
+  task automatic same_word_test();
+    logic [10:0] addr;
+    logic [63:0] new_word;
+    for (int trial = 0; trial < 16; trial++) begin
+      addr = 11'($urandom());
+      new_word = ~last_written[addr];
+      @(negedge clk);
+      read_expect_word = last_written[addr];
+      drive_banks(1'b1, addr, 1'b1, addr, new_word);
+      read_expect_known = 1'b1;
+      @(negedge clk);
+      idle_banks();
+      drain_banks();
+      @(negedge clk);
+      drive_read(addr, new_word);
+      @(negedge clk);
+      idle_banks();
+      drain_banks();
+    end
+  endtask
+
+  // reads on one bank every clock hold its writes back
+  task automatic priority_test();
+    logic [2:0]  bank;
+    logic [10:0] write_addr [5];
+    logic [63:0] old_word [5];
+    logic [63:0] new_word [5];
+    int          returned_before;
+    int          sent;
+    bank = 3'($urandom());
+    for (int index = 0; index < 5; index++) begin
+      write_addr[index] = {8'(index * 37 + 5), bank};
+      old_word[index] = last_written[write_addr[index]];
+      new_word[index] = random_word();
+    end
+    returned_before = bank_credits_returned;
+    sent = 0;
+    for (int step = 0; step < 40; step++) begin
+      @(negedge clk);
+      read_expect_word = old_word[step % 5];
+      drive_banks(1'b1, write_addr[step % 5], sent < 5, write_addr[sent % 5], new_word[sent % 5]);
+      read_expect_known = 1'b1;
+      if (bank_wr_valid) begin
+        sent++;
+      end
+    end
+    if (sent != 5) begin
+      fail($sformatf("only %0d of 5 writes sent under reads", sent));
+    end
+    if (bank_credits_returned - returned_before != 1) begin
+      fail($sformatf("%0d credits returned while reads held the bank, expected 1", bank_credits_returned - returned_before));
+    end
+    drain_banks();
+    for (int index = 0; index < 5; index++) begin
+      @(negedge clk);
+      drive_read(write_addr[index], new_word[index]);
+    end
+    drain_banks();
+  endtask
+
+  // random traffic; a negative rate is drawn again every 500 clocks
+  task automatic random_test(input int cycles, input int read_rate, input int write_rate, input int hot_rate);
+    int read_percent;
+    int write_percent;
+    int hot_percent;
+    for (int step = 0; step < cycles; step++) begin
+      if (step % 500 == 0) begin
+        read_percent = (read_rate < 0) ? $urandom_range(100) : read_rate;
+        write_percent = (write_rate < 0) ? $urandom_range(100) : write_rate;
+        hot_percent = (hot_rate < 0) ? $urandom_range(80) : hot_rate;
+      end
+      @(negedge clk);
+      drive_banks(int'($urandom_range(99)) < read_percent, pick_addr(hot_percent),
+                  int'($urandom_range(99)) < write_percent, pick_addr(hot_percent), random_word());
+    end
+    drain_banks();
+  endtask
+
+  // every word read back must hold its last write, or the model's word
+  task automatic readback_test(input logic against_last_written);
+    for (int word = 0; word < 2048; word++) begin
+      @(negedge clk);
+      drive_read(11'(word), last_written[word]);
+      read_expect_known = against_last_written;
+    end
+    drain_banks();
+  endtask
+
+  // segment sender and write receiver
+  int          seg_credits;
+  int          wr_held;
+  int          wr_credits_pending;
+  int          wr_beats;
+  int          overflow_pulses;
+  logic [13:0] wr_expected_addr;
+  logic        wr_expect_zero;
+  logic        wr_saw_nonzero;
+  int          wr_release_percent;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      seg_credits <= 8;
+    end else begin
+      seg_credits <= seg_credits - ((seg_valid === 1'b1) ? 1 : 0) + ((seg_ready === 1'b1) ? 1 : 0);
+    end
+  end
+
+  always @(negedge clk) begin
+    if (seg_credits > 8) begin
+      fail($sformatf("segment credits %0d above 8", seg_credits));
+    end
+  end
+
+  // Beats are counted when seen and released one a clock at random; each
+  // release is one wr_ready pulse.
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      wr_held = 0;
+      wr_ready = 1'b0;
+    end else begin
+      if (wr_ready) begin
+        wr_held--;
+      end
+      if (wr_valid === 1'b1) begin
+        wr_held++;
+        wr_beats++;
+        if (wr_addr !== wr_expected_addr) begin
+          fail($sformatf("wr_addr %0d, expected %0d", wr_addr, wr_expected_addr));
+        end
+        if (wr_expect_zero && wr_data !== 64'd0) begin
+          fail($sformatf("wr_data %h for an empty label", wr_data));
+        end
+        if (wr_data !== 64'd0) begin
+          wr_saw_nonzero = 1'b1;
+        end
+        wr_expected_addr++;
+      end
+      if (wr_held > 4) begin
+        fail("more than 4 write beats outstanding");
+      end
+      wr_ready = (wr_held > 0) && (int'($urandom_range(99)) < wr_release_percent);
+    end
+    if (lane_overflow === 1'b1) begin
+      overflow_pulses++;
+    end
+  end
+
+  task automatic wait_lane_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (lane_busy !== 1'b0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lane_busy !== 1'b0) begin
+      fail("lane_busy did not fall");
+    end
+  endtask
+
+  function automatic logic [63:0] segment(input int x_pixels, input int slope, input int y0, input int y1, input logic dir);
+    return {24'(x_pixels << 14), 22'(slope), 7'(y0), 7'(y1), dir, 3'd0};
+  endfunction
+
+  task automatic send_label(input logic [4:0] box, input logic [63:0] beats [$], input logic expect_zero);
+    int lines;
+    int sent;
+    logic busy_seen;
+    lines = (box < 16) ? 28 : 32;
+    wr_expected_addr = (box < 16) ? 14'(896 * box) : 14'(14336 + 1024 * (int'(box) - 16));
+    wr_expect_zero = expect_zero;
+    wr_saw_nonzero = 1'b0;
+    wr_beats = 0;
+    overflow_pulses = 0;
+    sent = 0;
+    busy_seen = 1'b0;
+    while (sent < beats.size()) begin
+      @(negedge clk);
+      if (lane_busy === 1'b1) begin
+        busy_seen = 1'b1;
+      end
+      seg_valid = (seg_credits > 0) && ($urandom_range(3) != 0);
+      seg_data = beats[sent];
+      seg_box = box;
+      seg_last = (sent == beats.size() - 1);
+      if (seg_valid) begin
+        sent++;
+      end
+    end
+    @(negedge clk);
+    seg_valid = 1'b0;
+    seg_last = 1'b0;
+    repeat (4) begin
+      @(negedge clk);
+      if (lane_busy === 1'b1) begin
+        busy_seen = 1'b1;
+      end
+    end
+    if (!busy_seen) begin
+      fail("lane_busy did not rise for a label");
+    end
+    wait_lane_idle(200000);
+    if (wr_held != 0) begin
+      fail("lane_busy fell with write credits still out");
+    end
+    if (wr_beats != lines * 32) begin
+      fail($sformatf("label on box %0d wrote %0d words, expected %0d", box, wr_beats, lines * 32));
+    end
+    if (!expect_zero && !wr_saw_nonzero) begin
+      fail("label with edges wrote only zeros");
+    end
+    $display("label on box %0d: %0d words, %0d overflow pulses", box, wr_beats, overflow_pulses);
+    repeat (4) @(negedge clk);
+    if (seg_credits != 8) begin
+      fail($sformatf("segment credits %0d after the label", seg_credits));
+    end
+  endtask
+
+  task automatic label_test();
+    logic [63:0] beats [$];
+
+    // rectangle on box 3
+    beats.delete();
+    beats.push_back(segment(10, 0, 0, 20, 1'b1));
+    beats.push_back(segment(40, 0, 0, 20, 1'b0));
+    wr_release_percent = 60;
+    send_label(5'd3, beats, 1'b0);
+    if (overflow_pulses != 0) begin
+      fail("lane_overflow pulsed for two edges");
+    end
+
+    // empty label on box 17
+    beats.delete();
+    beats.push_back(segment(5, 0, 9, 3, 1'b1));
+    wr_release_percent = 20;
+    send_label(5'd17, beats, 1'b1);
+
+    // 129 edges live on line 0 of box 0: one is dropped
+    beats.delete();
+    for (int edge_index = 0; edge_index < 129; edge_index++) begin
+      beats.push_back(segment(2 * edge_index + 1, 0, 0, 3, edge_index[0]));
+    end
+    wr_release_percent = 90;
+    send_label(5'd0, beats, 1'b0);
+    if (overflow_pulses != 1) begin
+      fail($sformatf("%0d lane_overflow pulses, expected 1", overflow_pulses));
+    end
+  endtask
+
+  // reset
+  task automatic apply_reset(input int clocks);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (clocks) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // watchdog
+  initial begin
+    #(2.0e6 * 1ns);
+    fail("watchdog");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // sequence
+  initial begin
+    int seed;
+    errors = 0;
+    cycle = 0;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    check_banks = 1'b0;
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 2'b00;
+    seg_valid = 1'b0;
+    seg_data = '0;
+    seg_last = 1'b0;
+    seg_box = '0;
+    wr_ready = 1'b0;
+    wr_release_percent = 50;
+    bank_writes_sent = 0;
+    bank_credits_returned = 0;
+    reads_returned = 0;
+    last_reset_cycle = 0;
+    read_expect_known = 1'b0;
+    read_expect_word = '0;
+    idle_banks();
+    bank_rd_addr = '0;
+    bank_wr_addr = '0;
+    bank_wr_data = '0;
+    for (int word = 0; word < 2048; word++) begin
+      last_written[word] = '0;
+    end
+
+    apply_reset(50);
+    repeat (2) @(negedge clk);
+    check_banks = 1'b1;
+    if (scan_out !== 2'b00) begin
+      fail("scan_out not tied low");
+    end
+
+    fill_banks();
+    same_word_test();
+    priority_test();
+
+    // lane labels run beside random bank traffic
+    fork
+      begin
+        wait_lane_idle(20000);
+        label_test();
+      end
+      random_test(20000, -1, -1, -1);
+    join
+
+    // Reset while reads hold the hot banks, so the buffer and the waiting
+    // slots are full. The dropped writes must never reach a bank.
+    fork
+      begin
+        for (int step = 0; step < 300; step++) begin
+          @(negedge clk);
+          drive_banks(1'b1, {5'($urandom_range(3)), 3'd0, 3'd2}, 1'b1, pick_addr(100), random_word());
+        end
+        drain_banks();
+      end
+      begin
+        repeat (150) @(negedge clk);
+        rst_n = 1'b0;
+        repeat (5) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    drain_banks();
+    readback_test(1'b0);
+    fill_banks();
+    random_test(3000, -1, -1, -1);
+    readback_test(1'b1);
+
+    if (bank_credits_returned > bank_writes_sent) begin
+      fail($sformatf("%0d credits returned for %0d writes", bank_credits_returned, bank_writes_sent));
+    end
+    $display("reads %0d, writes %0d, credits %0d, cycles %0d", reads_returned, bank_writes_sent, bank_credits_returned, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
