@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before any design work, against the requirements
+alone. Each finding below has a failing case worked through the plan, and the
+specification carries the fix. Testbench runs are named by their plusarg
+(``+test=lanes`` and so on), and the unit benches are in ``tb/unit``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One in-order stream fed every lane, so a long label or a ninth label
+       waiting for a lane stopped the stream for good, and so did a 129th live
+       edge.
+     - serious
+     - Labels interleave by TDEST, at most eight are open, a first beat that
+       finds all lanes on open labels is dropped with its label, and a segment
+       past 128 live edges is dropped. Each sets a flag.
+     - runs ``labels18`` (18 labels back to back, interleaved, a ninth open
+       label) and ``lanes`` (case ``live_129``), each with a watchdog,
+       ``osd_intake_tb.sv``
+   * - DR-2
+     - Box choice ignored the window tag, so a label in a front window was
+       lost where two boxes of different windows overlapped.
+     - serious
+     - Each pixel takes the lowest enabled box that covers it and whose window
+       equals its tag. The compositor fetches each box's next word ahead and
+       stalls the video where reads do not fit.
+     - run ``windows``, ``osd_compositor_tb.sv``
+   * - DR-3
+     - Both engines carried into one carry entry in one clock, one share was
+       lost and coverage streaked to the end of the line.
+     - moderate
+     - The carry store adds both shares at once.
+     - run ``lanes`` (case ``apex``), ``osd_lane_tb.sv`` (directed and random
+       labels against the model)
+   * - DR-4
+     - Partial sums survived a core reset, and the copies held random data
+       after power-up.
+     - moderate
+     - After a core reset each lane clears both accumulator copies and the
+       carry store before it takes segments.
+     - run ``resets``, ``osd_lane_tb.sv`` (test ``reset``), the sign-off
+       netlist runs from random and all-ones starts
+   * - DR-5
+     - Two same-direction contours sharing an edge gave coverage 1.0 where
+       the nonzero rule gives 0.5.
+     - moderate
+     - The rule is stated as ``min(|S|, 1)``, and outlines must be flattened
+       without overlaps.
+     - reference model case ``overlap``, run ``lanes``
+   * - DR-6
+     - Clock gates stayed shut through the synchronous reset, so the register
+       file kept a box enabled.
+     - serious
+     - Every gate is open while the core reset is asserted, which lasts at
+       least 40 core clocks.
+     - four-state reset simulation, run ``resets`` (core reset alone, every
+       register read back), ``osd_apb_tb.sv``
+   * - DR-7
+     - A short core reset during an APB write answered PSLVERR and then wrote
+       the register anyway, and ``presetn`` let the core sample half-changed
+       address and data.
+     - serious
+     - The core takes a request only after it has seen the request low, and
+       the bridge's address, data and direction load only while request and
+       acknowledge are both low.
+     - run ``resets`` (``rst_n`` pulses of 1, 20 and 2,000 cycles,
+       ``presetn`` at several phases, an access in the first cycle after
+       each), ``osd_apb_tb.sv`` (pulses at 16 phases of a write,
+       ``presetn`` at 24)
+   * - DR-8
+     - A slow old label for a box could finish after its replacement and
+       overwrite it, and after a core reset the tail of a label bound as a new
+       one.
+     - serious
+     - A box is held until its lane is released, and a first beat for a held
+       box waits. Stray beats after a reset are handled by per-box state (L-1
+       below).
+     - runs ``labels18`` (relabel a busy box) and ``resets``, with a
+       scoreboard of each box, ``osd_intake_tb.sv``
+   * - DR-9
+     - An edge running 8 pixels in one subscanline puts its coverage at its
+       middle, up to 1.6 levels off at the tops of glyphs.
+     - moderate
+     - None to the structure. The proposed second-difference scheme would
+       need a reciprocal per edge and spread rounding along the line. The
+       specification states where the split is exact and the error for
+       flatter edges.
+     - reference model against an exact-area rendering at 0.5, 4, 32 and 500
+       pixels a line (``model/README.rst``, section *Accuracy of the two-pixel
+       split*)
+   * - DR-10
+     - Banks of 16.72 x 42 um in two rows of four and four lane memories in
+       one column did not fit a 115 um slice.
+     - serious
+     - Banks in four columns of two in facing pairs with 14 um channels (97 um
+       deep), lane memories in two columns of two.
+     - floorplan check in CI, early sign-off on the placed slice
+   * - DR-11
+     - Each engine walked half the edges, so odd N cost 2N + 2 and one edge
+       took 4 clocks.
+     - serious
+     - Each clock one edge is read and both engines make its two crossings of
+       the pass, so a pass takes N clocks for any N.
+     - run ``lanes`` (N = 1, 2, 3, 63, 64, 127, 128 against the bound),
+       ``osd_lane_tb.sv``, the workload's throughput figure
+   * - DR-12
+     - About 1,160 macro inputs a slice need 50 to 55 ps of hold, some 5,000
+       buffers that the plan had not budgeted.
+     - moderate
+     - Channels sized for the buffers, write masks tied off, macro clock pins
+       joined to the register tree after clock tree synthesis.
+     - hold-buffer count per slice in the runs table, hold slack at the fast
+       corner
+
+A later reading of the plan found five more cases, numbered L-1 to L-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - L-1
+     - After a core reset in mid-label, the old label's remaining beats
+       passed the rule that dropped beats until a TUSER, because the next
+       TUSER could belong to another box.
+     - serious
+     - The intake keeps a state for each box, and a beat without TUSER for a
+       box with no open label is dropped with ``drop_stray``.
+     - runs ``labels18`` (stray beats after reset) and ``resets``,
+       ``osd_intake_tb.sv``
+   * - L-2
+     - A label restarted before its TLAST waited for its own box, which never
+       closed, and blocked the stream for good.
+     - serious
+     - The intake ends the old label as if TLAST had arrived, sets the lane's
+       error flag, and the new label then waits for the old one to finish.
+     - run ``resets`` (case ``restart_cut``), ``osd_intake_tb.sv``
+   * - L-3
+     - The core reset reached the APB domain asynchronously and could change
+       PREADY and PSLVERR at any time relative to ``pclk``.
+     - serious
+     - The internal core reset lasts 40 clocks and reaches ``pclk`` through a
+       plain two-flop synchronizer, and the bridge's state and outputs depend
+       only on that level and ``pclk`` registers.
+     - run ``resets``, ``osd_apb_tb.sv``, the sign-off crossing check
+   * - L-4
+     - The plan did not say which lines of its box a label writes.
+     - moderate
+     - Every line of the box, with zero coverage where no edge is live, and
+       segments clipped at the last line.
+     - run ``lanes`` (case ``clipped``, every word of every box checked),
+       ``osd_lane_tb.sv``
+   * - L-5
+     - The plan did not say when a box register change takes effect.
+     - moderate
+     - All box registers are copied to an active set on each accepted
+       ``vin_sof`` beat.
+     - run ``windows``, ``osd_compositor_tb.sv``
