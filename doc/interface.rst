@@ -362,8 +362,12 @@ Port                 Dir  Width  Meaning
 ===================  ===  =====  ================================================================
 
 ``lane_busy`` is 1 from the cycle the lane takes a label's first beat until its
-last ``wr_`` beat has been sent and all its ``wr_`` credits have returned, and
-during the clear after a reset.
+last ``wr_`` beat has been sent, and during the clear after a reset. The
+crossbar takes every beat that holds a credit, so the label's last words are in
+the spine by then. Credits still on their way back are counted when they
+arrive, and contention in the crossbar does not lengthen the label. A later
+label for the same box writes its first word at least 128 clocks after it binds,
+long after the old words have reached their banks.
 
 Credits
 ~~~~~~~
@@ -383,7 +387,7 @@ handshake:
 =================  ========  ==========================================  ================
 Port               Sender    Receiver buffer                             Credits
 =================  ========  ==========================================  ================
-``seg_``           intake    lane input buffer                           8 per lane
+``seg_``           intake    lane input buffer                           32 per lane
 ``wr_``            lane      crossbar input buffer of that lane          4
 ``bank_wr_``       crossbar  slice bank-write buffer                     4 per slice
 =================  ========  ==========================================  ================

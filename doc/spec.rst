@@ -215,8 +215,10 @@ engaged, so a second label for the box waits and always finishes last.
 Forwarded beats go up the spine on one 64-bit segment bus (``seg_data``,
 ``seg_last``, ``seg_box``) with a valid for each lane. A beat accepted at the
 port at edge n is on the bus after edge n + 1 when nothing is ahead of it. The
-intake holds 8 credits a lane, one per entry of the lane's input buffer, and
-sends at most one beat a clock. Beats that cannot be forwarded stall the stream
+intake holds 32 credits a lane, one per entry of the lane's input buffer, and
+sends at most one beat a clock. The buffer holds a whole line of new segments
+(the text labels start up to 38 on one line), so the stream can fill it during
+the line before, while other lanes take their own bursts. Beats that cannot be forwarded stall the stream
 behind them.
 
 The stream cannot deadlock. A lane that waits for beats has emptied its buffer,

@@ -141,7 +141,7 @@ clocks of the ``wr_valid`` it answers.
 Input buffer and credits
 ------------------------
 
-The input buffer has eight entries. Beats are clipped to the box height on
+The input buffer has 32 entries. Beats are clipped to the box height on
 arrival. Empty segments, including the empty beat that may close a label, are
 consumed at once and never take an entry. ``seg_ready`` returns one credit per
 clock for each segment taken or dropped and each empty beat. A beat that
@@ -165,7 +165,8 @@ Busy and activity
 -----------------
 
 ``lane_busy`` is 1 during the clear and from the first beat of a label until
-its last overlay word has been sent and all write credits have returned.
+its last overlay word has been sent. Write credits still on their way back are
+counted when they arrive, since ``wr_ready`` opens the slice's lane clock gate.
 ``lane_active`` is ``lane_busy`` or segment credits still owed. Work in flight
 needs no other term: it only exists while ``lane_busy`` is 1, and a pipeline
 that the clock gate stops resumes where it stood.

@@ -55,7 +55,7 @@ it, whatever the other state is. We store OPEN and HELD in the lanes (a lane
 knows its box) and only DROPPING in a flag per box.
 
 A lane is engaged from the clock its label's first beat is sent until the
-label is closed, all 8 of its segment credits are back and its ``lane_busy``
+label is closed, all 32 of its segment credits are back and its ``lane_busy``
 has been low for three clocks in a row. The three clocks are a margin for a
 lane whose busy flag rises a clock or two after its first credit comes back.
 A lane is idle when it is neither engaged nor busy.
@@ -112,7 +112,7 @@ Segment bus
 
 The intake drives one registered bus to all slices, made of ``seg_data``,
 ``seg_last``, ``seg_box`` and one ``seg_valid`` per lane. At most one
-``seg_valid`` is 1 in a clock. The intake holds 8 credits per lane, spends one
+``seg_valid`` is 1 in a clock. The intake holds 32 credits per lane, spends one
 per beat and gets one back for each clock the lane's ``seg_ready`` is 1. Both
 ``seg_ready`` and ``lane_busy`` are registered once at the intake before use.
 A beat accepted at the port at edge n is on the segment bus after edge n + 1

@@ -10,7 +10,7 @@ package osd_pkg;
   localparam int BANK_ADDR_BITS = 11;
 
   // credit buffers at the slice ports
-  localparam int SEG_CREDITS = 8;
+  localparam int SEG_CREDITS = 32;
   localparam int WR_CREDITS = 4;
   localparam int BANK_WR_CREDITS = 4;
 

@@ -110,6 +110,7 @@ module osd_lane (
     .s1_clear          (s1_clear),
     .s1_word           (s1_word),
     .wr_ready          (wr_ready),
+    .wr_sent           (wr_valid),
     .label_start       (label_start),
     .start_box         (start_box),
     .clearing          (clearing),
@@ -357,7 +358,8 @@ module osd_lane (
 
   // Work in flight needs no clock edge of its own: while a label or the clear is
   // running lane_busy is 1, and a pipeline stopped by the clock gate resumes where
-  // it stood. Only segment credits still owed can be left behind when busy falls.
+  // it stood. Segment credits still owed can be left behind when busy falls, and so
+  // can write credits on their way back, whose return opens the slice's gate.
   assign lane_active = lane_busy || credits_owed;
 
 endmodule

@@ -42,8 +42,9 @@ module osd_lane_sequencer (
   output logic       s1_clear,
   output logic [6:0] s1_word,
 
-  // write credits
+  // write credits and words sent
   input  logic       wr_ready,
+  input  logic       wr_sent,
 
   // lane state
   output logic       label_start,
@@ -73,6 +74,7 @@ module osd_lane_sequencer (
   logic [7:0] count;
   logic [6:0] word;
   logic [2:0] wr_credits;
+  logic [2:0] words_in_flight;
 
   // buffer head against the current line
   logic head_this_line;
@@ -161,7 +163,11 @@ module osd_lane_sequencer (
   // label start and end
   logic label_end;
 
-  assign label_end   = rendering && phase == FINISH && wr_credits == WR_CREDITS &&
+  // A label ends once its last overlay word has left the lane. The crossbar
+  // takes every word that holds a credit, so the credits still on their way
+  // back need not be waited for, and contention in the spine does not lengthen
+  // the label.
+  assign label_end   = rendering && phase == FINISH && words_in_flight == 3'd0 &&
                        last_arrived && !head_valid;
   assign label_start = !clearing && !rendering && (label_open || beat_valid);
   assign start_box   = label_open ? label_box : beat_box;
@@ -190,10 +196,13 @@ module osd_lane_sequencer (
 
   // write credits
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      wr_credits <= WR_CREDITS;
-    else
-      wr_credits <= wr_credits - 3'(reserve) + 3'(wr_ready);
+    if (!rst_n) begin
+      wr_credits      <= WR_CREDITS;
+      words_in_flight <= '0;
+    end else begin
+      wr_credits      <= wr_credits - 3'(reserve) + 3'(wr_ready);
+      words_in_flight <= words_in_flight + 3'(reserve) - 3'(wr_sent);
+    end
   end
 
   // phases

@@ -1,6 +1,7 @@
 // Segment input buffer of the lane. Beats are clipped to the box height as they
-// arrive, and empty segments are consumed on arrival, so the eight entries only
-// hold segments that become edges. One credit goes back per clock for every beat
+// arrive, and empty segments are consumed on arrival, so the entries only hold
+// segments that become edges. The buffer holds a whole line of new segments, so
+// that the stream can fill it a line ahead while other lanes take their bursts. One credit goes back per clock for every beat
 // taken from the buffer and every empty beat. Credits wait while the lane clears.
 module osd_seg_buffer (
   input  logic        clk,
@@ -26,6 +27,8 @@ module osd_seg_buffer (
 );
 
   localparam int DEPTH = osd_pkg::SEG_CREDITS;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = POINTER_BITS + 1;
   localparam int ENTRY_BITS = 62;
 
   // segment fields
@@ -58,9 +61,9 @@ module osd_seg_buffer (
 
   // storage
   logic [ENTRY_BITS-1:0] entries [DEPTH];
-  logic [2:0] write_ptr;
-  logic [2:0] read_ptr;
-  logic [3:0] fill;
+  logic [POINTER_BITS-1:0] write_ptr;
+  logic [POINTER_BITS-1:0] read_ptr;
+  logic [COUNT_BITS-1:0]   fill;
   logic       push;
 
   assign push = seg_valid && !empty;
@@ -72,10 +75,10 @@ module osd_seg_buffer (
       fill      <= '0;
     end else begin
       if (push)
-        write_ptr <= write_ptr + 3'd1;
+        write_ptr <= write_ptr + POINTER_BITS'(1);
       if (pop)
-        read_ptr <= read_ptr + 3'd1;
-      fill <= fill + 4'(push) - 4'(pop);
+        read_ptr <= read_ptr + POINTER_BITS'(1);
+      fill <= fill + COUNT_BITS'(push) - COUNT_BITS'(pop);
     end
   end
 
@@ -93,11 +96,11 @@ module osd_seg_buffer (
   logic [4:0]            next_line;
 
   assign head       = entries[read_ptr];
-  assign head_valid = fill != 4'd0;
+  assign head_valid = fill != '0;
 
   // The head's start line is kept in its own register, because the issue stage
   // compares it with the current line at the start of its longest path.
-  assign next_line = (fill > 4'(pop)) ? entries[read_ptr + 3'(pop)][14:10] : first_sub[6:2];
+  assign next_line = (fill > COUNT_BITS'(pop)) ? entries[read_ptr + POINTER_BITS'(pop)][14:10] : first_sub[6:2];
 
   always_ff @(posedge clk) begin
     head_line <= next_line;
@@ -114,13 +117,13 @@ module osd_seg_buffer (
   end
 
   // credit return, one clock later for an empty beat
-  logic [3:0] owed;
-  logic [3:0] owed_total;
+  logic [COUNT_BITS-1:0] owed;
+  logic [COUNT_BITS-1:0] owed_total;
   logic       give;
   logic       empty_taken;
 
-  assign owed_total = owed + 4'(pop) + 4'(empty_taken);
-  assign give       = !hold_credits && owed_total != 4'd0;
+  assign owed_total = owed + COUNT_BITS'(pop) + COUNT_BITS'(empty_taken);
+  assign give       = !hold_credits && owed_total != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,12 +131,12 @@ module osd_seg_buffer (
       seg_ready   <= 1'b0;
       empty_taken <= 1'b0;
     end else begin
-      owed        <= owed_total - 4'(give);
+      owed        <= owed_total - COUNT_BITS'(give);
       seg_ready   <= give;
       empty_taken <= seg_valid && empty;
     end
   end
 
-  assign credits_owed = owed != 4'd0 || seg_ready || empty_taken;
+  assign credits_owed = owed != '0 || seg_ready || empty_taken;
 
 endmodule

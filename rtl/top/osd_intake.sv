@@ -32,7 +32,8 @@ module osd_intake (
 );
 
   localparam logic [4:0] LAST_BOX = 5'd17;
-  localparam logic [3:0] LANE_CREDITS = 4'd8;
+  localparam int CREDIT_BITS = $clog2(osd_pkg::SEG_CREDITS) + 1;
+  localparam logic [CREDIT_BITS-1:0] LANE_CREDITS = CREDIT_BITS'(osd_pkg::SEG_CREDITS);
 
   // y0 = 127 and y1 = 0, so the lane takes it as an empty segment
   localparam logic [63:0] EMPTY_SEGMENT = {24'd0, 22'd0, 7'd127, 7'd0, 1'b0, 3'd0};
@@ -167,7 +168,7 @@ module osd_intake (
   logic [7:0]       lane_open;
   logic [7:0][4:0]  lane_owner;
   logic [7:0][4:0]  lane_line;
-  logic [7:0][3:0]  lane_credits;
+  logic [7:0][CREDIT_BITS-1:0] lane_credits;
   logic [17:0]      box_dropping;
   logic [4:0]       main_line;
   logic [7:0]       open_match;
@@ -321,7 +322,7 @@ module osd_intake (
           if (line_update[l])
             lane_line[l] <= main_line;
         end
-        lane_credits[l] <= lane_credits[l] - {3'd0, send_lane[l]} + {3'd0, ready_q[l]};
+        lane_credits[l] <= lane_credits[l] - CREDIT_BITS'(send_lane[l]) + CREDIT_BITS'(ready_q[l]);
         if (done_candidate[l])
           lane_quiet[l] <= {lane_quiet[l][0], 1'b1};
         else

@@ -81,7 +81,7 @@ module osd_intake_tb;
   endtask
 
   // lane models
-  // Each lane registers its inputs like the slice, keeps an 8-deep buffer,
+  // Each lane registers its inputs like the slice, keeps a buffer as deep as its credits,
   // clears for CLEAR_CLOCKS after reset, takes one beat every pop_gap clocks
   // and stays busy for tail_clocks after the last beat of a label.
   lane_beat_t lane_buffer [8][$];
@@ -144,7 +144,7 @@ module osd_intake_tb;
           lane_buffer[l].push_back(in_beat_q);
           lane_log[l].push_back(in_beat_q);
           lane_log_cycle[l].push_back(cycle);
-          if (lane_buffer[l].size() > 8)
+          if (lane_buffer[l].size() > osd_pkg::SEG_CREDITS)
             fail($sformatf("lane %0d: buffer overflow, credits broken", l));
         end
         busy_now[l] = clear_left[l] > 0 || label_open[l] || tail_left[l] > 0;
@@ -531,15 +531,15 @@ module osd_intake_tb;
     $display("test credits");
     pop_stall = 8'b0000_0001;
     beat(0, 1, 0, 0, 'h900);
-    for (int i = 1; i < 11; i++)
+    for (int i = 1; i < osd_pkg::SEG_CREDITS + 3; i++)
       beat(0, 0, 0, 0, 'h900 + i);
-    beat(0, 0, 1, 1, 'h90b);
-    beat(1, 1, 1, 0, 'h910);
+    beat(0, 0, 1, 1, 'h900 + osd_pkg::SEG_CREDITS + 3);
+    beat(1, 1, 1, 0, 'h9f0);
     fork
       flush();
       begin
         clocks(100);
-        expect_lane_beats(0, 8);
+        expect_lane_beats(0, osd_pkg::SEG_CREDITS);
         expect_lane_beats(1, 0);
         if (seg_tready !== 1'b0)
           fail("stream not stalled by a lane without credits");
@@ -547,9 +547,9 @@ module osd_intake_tb;
       end
     join
     wait_idle();
-    expect_lane_beats(0, 12);
-    for (int i = 0; i < 12; i++)
-      expect_beat(0, i, segment(i == 11 ? 1 : 0, 'h900 + i), i == 11, 0);
+    expect_lane_beats(0, osd_pkg::SEG_CREDITS + 4);
+    for (int i = 0; i < osd_pkg::SEG_CREDITS + 4; i++)
+      expect_beat(0, i, segment(i == osd_pkg::SEG_CREDITS + 3 ? 1 : 0, 'h900 + i), i == osd_pkg::SEG_CREDITS + 3, 0);
     expect_lane_beats(1, 1);
     clear_logs();
 

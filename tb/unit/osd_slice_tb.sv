@@ -501,15 +501,15 @@ module osd_slice_tb;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      seg_credits <= 8;
+      seg_credits <= osd_pkg::SEG_CREDITS;
     end else begin
       seg_credits <= seg_credits - ((seg_valid === 1'b1) ? 1 : 0) + ((seg_ready === 1'b1) ? 1 : 0);
     end
   end
 
   always @(negedge clk) begin
-    if (seg_credits > 8) begin
-      fail($sformatf("segment credits %0d above 8", seg_credits));
+    if (seg_credits > osd_pkg::SEG_CREDITS) begin
+      fail($sformatf("segment credits %0d above %0d", seg_credits, osd_pkg::SEG_CREDITS));
     end
   end
 
@@ -601,8 +601,14 @@ module osd_slice_tb;
       fail("lane_busy did not rise for a label");
     end
     wait_lane_idle(200000);
+    // busy falls once the last word has left; the credits come back after it
+    repeat (64) begin
+      if (wr_held != 0) begin
+        @(negedge clk);
+      end
+    end
     if (wr_held != 0) begin
-      fail("lane_busy fell with write credits still out");
+      fail("write credits still out 64 clocks after lane_busy fell");
     end
     if (wr_beats != lines * 32) begin
       fail($sformatf("label on box %0d wrote %0d words, expected %0d", box, wr_beats, lines * 32));
@@ -612,7 +618,7 @@ module osd_slice_tb;
     end
     $display("label on box %0d: %0d words, %0d overflow pulses", box, wr_beats, overflow_pulses);
     repeat (4) @(negedge clk);
-    if (seg_credits != 8) begin
+    if (seg_credits != osd_pkg::SEG_CREDITS) begin
       fail($sformatf("segment credits %0d after the label", seg_credits));
     end
   endtask
