@@ -462,16 +462,18 @@ module osd_tb
       return u_cases.lines_of(label) - 1;
     endfunction
 
-    // Paced DMA for the workload. Each beat is held until shortly before its
-    // lane needs it, with the lane taking 2N + 128 clocks a line. Pass 0 of
+    // Paced DMA for the workload. Each beat is released a fixed lead before
+    // its lane needs it, with the lane taking 2N + 128 clocks a line. Pass 0 of
     // line L reads the old edges and then takes the line's new segments, one a
-    // clock, and it ends once a segment of a later line is in the buffer. A
-    // beat sent much earlier would sit in a full lane buffer and stop the
-    // stream for every other lane. First beats go first, so the lanes bind in
-    // the order of the list.
+    // clock, and it ends once a segment of a later line is in the buffer. The
+    // lead lets a lane's input buffer (32 segments) fill during the line
+    // before, so lanes that start glyph tops together do not wait on the one
+    // shared stream. A beat sent much earlier would sit behind a full lane
+    // buffer and stop the stream for every other lane. First beats go first,
+    // so the lanes bind in the order of the list.
     task send_paced(input int labels[$]);
-      // clocks from the stream port to the lane buffer, and two to spare
-      localparam int LEAD = 10;
+      // about one line of lead
+      localparam int LEAD = 200;
       longint release_clock [int][int];
       longint line_start [int];
       int new_on_line [int];
