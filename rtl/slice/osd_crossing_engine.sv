@@ -22,7 +22,6 @@ module osd_crossing_engine (
   logic        right;
   logic [6:0]  word;
   logic [1:0]  slot;
-  logic [1:0]  next_slot;
 
   assign pixel    = x_high[21:6];
   assign fraction = x_high[5:0];
@@ -30,7 +29,6 @@ module osd_crossing_engine (
   assign right    = !pixel[15] && (pixel[14:9] != 6'd0);
   assign word     = pixel[8:2];
   assign slot     = pixel[1:0];
-  assign next_slot = slot + 2'd1;
 
   // signed shares
   logic [6:0] near_amount;
@@ -48,9 +46,12 @@ module osd_crossing_engine (
     if (left) begin
       sum_delta[7:0] = full_share;
     end else begin
-      sum_delta[8*slot +: 8] = near_share;
-      if (slot != 2'd3)
-        sum_delta[8*next_slot +: 8] = far_share;
+      case (slot)
+        2'd0: sum_delta[15:0] = {far_share, near_share};
+        2'd1: sum_delta[23:8] = {far_share, near_share};
+        2'd2: sum_delta[31:16] = {far_share, near_share};
+        default: sum_delta[31:24] = near_share;
+      endcase
     end
   end
 

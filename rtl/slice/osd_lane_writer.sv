@@ -52,7 +52,11 @@ module osd_lane_writer (
         wr_data <= {coverage, packed_levels};
         wr_addr <= {row, column};
       end else begin
-        packed_levels[16*coverage_slot +: 16] <= coverage;
+        case (coverage_slot)
+          2'd0: packed_levels[15:0] <= coverage;
+          2'd1: packed_levels[31:16] <= coverage;
+          default: packed_levels[47:32] <= coverage;
+        endcase
       end
     end
   end
