@@ -1,0 +1,32 @@
+# The four tools of the flow and how the Makefile calls them
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := /usr/local/bin/laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+
+# Synthesis of one level
+# $(call synthesize,top,sources,sdc,out folder,black boxes)
+synthesize = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_SDC_DIR=$(SIGNOFF_DIR) \
+  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+  SYNTH_TIE_CELLS="$(TIE_CELLS)" SYNTH_THREADS=$(THREADS) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(4)/synth.log 2>&1
+
+# The synthesis log's line on cells, area and the clock. $(call synthesis_summary,out folder)
+synthesis_summary = grep -h 'FLOW-040' $(1)/synth.log || true
+
+# Reference of the RTL for the equivalence check, without the scan outputs
+# $(call reference,top,sources,out file)
+reference = $(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
+  $(foreach lib,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),--lib $(lib)) \
+  --ignore-assertions --remove-port scan_out -o $(3) $(2)
+
+# Equivalence of a netlist and the reference
+# $(call prove,top,reference,netlist,stages folder,work folder)
+prove = python3 tools/equiv.py --top $(1) --reference $(2) --netlist $(3) \
+  --stages $(4) --work $(5) --threads $(THREADS) --tool $(EQUIV_TOOL) \
+  --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"
+
+# Layout: the stock flow runs each step in the router's shell
+FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL)
