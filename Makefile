@@ -1,0 +1,197 @@
+# Synthesis, floorplan, power grid and placement of osd_slice and gazipur_osd.
+# The tools themselves are named in tools/tools.mk.
+
+include flow/kit.mk
+include tools/tools.mk
+
+THREADS ?= 6
+BUILD := build
+SIGNOFF_DIR := /opt/signoff
+STAGE := python3 scripts/stage.py
+RESULTS = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+PACKAGE := rtl/pkg/osd_pkg.sv
+LIBRARY_RTL := $(sort $(wildcard rtl/lib/*.sv))
+SLICE_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/osd_slice.sv
+
+.NOTPARALLEL:
+.PHONY: synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
+  check-floorplan pictures equiv-slice ci-flow
+
+# A stage runs only if the contents of its inputs differ from those of its
+# last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
+stage = @set -e; \
+  if $(STAGE) fresh $(BUILD)/stamps/$(1) $(2) $(foreach out,$(3),&& test -e $(out)); then \
+    echo "$(1): inputs unchanged, kept"; \
+  else \
+    echo "$(1): running"; rm -f $(BUILD)/stamps/$(1); \
+    $(4); \
+    $(STAGE) record $(BUILD)/stamps/$(1); \
+  fi
+
+# Steps of the stock flow for one level. $(call flow,level,log,steps)
+flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
+  LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  $(foreach step,$(3),do-$(step)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+  || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+
+FLOORPLAN_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
+  2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
+PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized \
+  3_5_place_dp 3_place 3_place.sdc
+
+# Save a stage's database as DEF (and netlist). $(call export_def,odb,def[,netlist])
+export_def = EXPORT_ODB=$(1) EXPORT_DEF=$(2) $(if $(3),EXPORT_NETLIST=$(3)) \
+  $(PNR_TOOL) -exit flow/export.tcl > $(2).log 2>&1
+
+# Timing at SS of a saved stage. $(call report,level,odb,folder[,block views])
+report = REPORT_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(4)" REPORT_ODB=$(2) \
+  REPORT_SDC=constraints/$(1).sdc REPORT_RC=$(KIT_DIR)/setRC.tcl REPORT_DIR=$(3) \
+  $(PNR_TOOL) -exit flow/report_timing.tcl > $(3).log 2>&1
+
+# Constraints, placement, macros and supplies of a saved stage.
+# $(call check,level,odb[,block views])
+check = CHECK_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(3)" CHECK_ODB=$(2) \
+  CHECK_SDC=constraints/$(1).sdc $(PNR_TOOL) -exit flow/check_layout.tcl \
+  > $(BUILD)/$(1)/logs/check.log 2>&1; status=$$?; grep '^check:' $(BUILD)/$(1)/logs/check.log; \
+  test $$status -eq 0
+
+# osd_slice ------------------------------------------------------------------
+
+SLICE := $(BUILD)/osd_slice
+SLICE_RESULTS := $(call RESULTS,osd_slice)
+SLICE_FLOW := flow/kit.mk flow/osd_slice/config.mk tools/tools.mk
+SLICE_VIEW := $(SLICE)/abstract
+
+synth-slice:
+	@mkdir -p $(SLICE)/synth $(SLICE)/logs
+	$(call stage,slice-synth,$(SLICE_RTL) constraints/osd_slice.sdc tools/synth.tcl $(SLICE_FLOW), \
+	  $(SLICE)/synth/osd_slice.v, \
+	  $(call synthesize,osd_slice,$(SLICE_RTL),constraints/osd_slice.sdc,$(SLICE)/synth,) \
+	  || { tail -20 $(SLICE)/synth/synth.log; exit 1; }; \
+	  $(call synthesis_summary,$(SLICE)/synth))
+
+place-slice: synth-slice
+	@mkdir -p $(SLICE_RESULTS) $(SLICE)/logs
+	python3 flow/osd_slice/floorplan.py --cells $(SLICE)/synth/cells.txt --out $(SLICE)/floorplan
+	$(call stage,slice-floorplan,$(BUILD)/stamps/slice-synth $(SLICE)/floorplan $(SLICE_FLOW) \
+	  constraints/osd_slice.sdc flow/osd_slice flow/scan_swap.tcl flow/dont_use.tcl flow/export.tcl, \
+	  $(SLICE_RESULTS)/2_floorplan.odb $(SLICE)/floorplan.def, \
+	  cp $(SLICE)/synth/osd_slice.v $(SLICE_RESULTS)/1_2_yosys.v; \
+	  cp constraints/osd_slice.sdc $(SLICE_RESULTS)/1_2_yosys.sdc; \
+	  $(call flow,osd_slice,floorplan,$(FLOORPLAN_STEPS)); \
+	  $(call export_def,$(SLICE_RESULTS)/2_floorplan.odb,$(SLICE)/floorplan.def))
+	$(call stage,slice-place,$(BUILD)/stamps/slice-floorplan flow/scan_stitch.tcl, \
+	  $(SLICE_RESULTS)/3_place.odb $(SLICE)/placed.def, \
+	  $(call flow,osd_slice,place,$(PLACE_STEPS)); \
+	  $(call export_def,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/placed.def,$(SLICE)/placed.v))
+	$(call stage,slice-report,$(BUILD)/stamps/slice-place flow/report_timing.tcl, \
+	  $(SLICE)/reports/placed/summary.txt, \
+	  mkdir -p $(SLICE)/reports; $(call report,osd_slice,$(SLICE_RESULTS)/3_place.odb,$(SLICE)/reports/placed))
+	@cat $(SLICE)/reports/placed/summary.txt
+
+check-slice: place-slice
+	@$(call check,osd_slice,$(SLICE_RESULTS)/3_place.odb)
+
+abstract-slice: place-slice
+	@mkdir -p $(SLICE_VIEW)
+	$(call stage,slice-abstract,$(BUILD)/stamps/slice-place flow/abstract.tcl, \
+	  $(SLICE_VIEW)/osd_slice.lef $(SLICE_VIEW)/osd_slice_slow.lib $(SLICE_VIEW)/osd_slice_fast.lib \
+	  $(SLICE_VIEW)/osd_slice_typical.lib, \
+	  for corner in slow fast typical; do \
+	    libs="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"; \
+	    test $$corner = fast && libs="$(FAST_CELL_LIBS) $(MEMORY_LIBS)"; \
+	    test $$corner = typical && libs="$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)"; \
+	    SDC_VIEW=1 ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    ABSTRACT_SDC=constraints/osd_slice.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl \
+	    ABSTRACT_NAME=osd_slice ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_VIEW) \
+	    $(PNR_TOOL) -exit flow/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
+	  done)
+
+# Equivalence of the placed netlist (scan flops, chains, repairs) and the RTL
+equiv-slice: place-slice
+	@mkdir -p $(SLICE)/equiv
+	$(call stage,slice-equiv,$(BUILD)/stamps/slice-place $(SLICE_RTL) tools/equiv.py, \
+	  $(SLICE)/equiv/report.json, \
+	  $(call reference,osd_slice,$(SLICE_RTL),$(SLICE)/synth/reference.v) \
+	    > $(SLICE)/logs/reference.log 2>&1 || { tail $(SLICE)/logs/reference.log; exit 1; }; \
+	  $(call prove,osd_slice,$(SLICE)/synth/reference.v,$(SLICE)/placed.v,$(SLICE)/synth/stages,$(SLICE)/equiv))
+
+# gazipur_osd ----------------------------------------------------------------
+
+TOP := $(BUILD)/gazipur_osd
+TOP_RESULTS := $(call RESULTS,gazipur_osd)
+TOP_FLOW := flow/kit.mk flow/gazipur_osd/config.mk tools/tools.mk
+SLICE_VIEWS := $(SLICE_VIEW)/osd_slice.lef $(SLICE_VIEW)/osd_slice_slow.lib $(SLICE_VIEW)/osd_slice_fast.lib
+
+synth-top:
+	@mkdir -p $(TOP)/synth $(TOP)/logs
+	$(call stage,top-synth,$(TOP_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
+	  $(TOP)/synth/gazipur_osd.v, \
+	  $(call synthesize,gazipur_osd,$(TOP_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth,osd_slice) \
+	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }; \
+	  $(call synthesis_summary,$(TOP)/synth))
+
+place-top: synth-top abstract-slice
+	@mkdir -p $(TOP_RESULTS) $(TOP)/logs
+	python3 flow/gazipur_osd/floorplan.py --slice-lef $(SLICE_VIEW)/osd_slice.lef \
+	  --cells $(TOP)/synth/cells.txt --out $(TOP)/floorplan
+	$(call stage,top-floorplan,$(BUILD)/stamps/top-synth $(BUILD)/stamps/slice-abstract $(TOP)/floorplan \
+	  $(TOP_FLOW) constraints/gazipur_osd.sdc flow/gazipur_osd flow/scan_swap.tcl flow/dont_use.tcl, \
+	  $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def, \
+	  cp $(TOP)/synth/gazipur_osd.v $(TOP_RESULTS)/1_2_yosys.v; \
+	  cp constraints/gazipur_osd.sdc $(TOP_RESULTS)/1_2_yosys.sdc; \
+	  $(call flow,gazipur_osd,floorplan,$(FLOORPLAN_STEPS)); \
+	  $(call export_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP)/floorplan.def))
+	$(call stage,top-place,$(BUILD)/stamps/top-floorplan flow/scan_stitch.tcl, \
+	  $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def, \
+	  $(call flow,gazipur_osd,place,$(PLACE_STEPS)); \
+	  $(call export_def,$(TOP_RESULTS)/3_place.odb,$(TOP)/placed.def,$(TOP)/placed.v))
+	$(call stage,top-report,$(BUILD)/stamps/top-place flow/report_timing.tcl, \
+	  $(TOP)/reports/placed/summary.txt, \
+	  mkdir -p $(TOP)/reports; $(call report,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(TOP)/reports/placed,$(SLICE_VIEW)/osd_slice_slow.lib))
+	@cat $(TOP)/reports/placed/summary.txt
+
+check-top: place-top
+	@$(call check,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW)/osd_slice_slow.lib)
+
+# Checks and pictures --------------------------------------------------------
+
+# The floorplan check must pass on the layout and fail on a copy with one
+# slice pin moved off the spine edge.
+check-floorplan:
+	python3 scripts/check_floorplan.py --level osd_slice --def $(SLICE)/placed.def \
+	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/osd_slice/config.mk
+	python3 tests/fixtures/move_pin.py $(SLICE)/placed.def $(SLICE)/moved_pin.def
+	python3 scripts/check_floorplan.py --level osd_slice --def $(SLICE)/moved_pin.def \
+	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/osd_slice/config.mk \
+	  > $(SLICE)/logs/moved_pin.log; status=$$?; cat $(SLICE)/logs/moved_pin.log; \
+	  test $$status -eq 1 && grep -q 'off it: seg_valid' $(SLICE)/logs/moved_pin.log \
+	  && echo "check-floorplan: the moved pin was caught"
+	@if test -e $(TOP)/placed.def; then \
+	  python3 scripts/check_floorplan.py --level gazipur_osd --def $(TOP)/placed.def \
+	    --floorplan $(TOP)/floorplan/floorplan.json --config flow/gazipur_osd/config.mk; \
+	else \
+	  echo "check-floorplan: gazipur_osd is not placed yet"; exit 1; \
+	fi
+
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
+
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(SLICE)/placed.def \
+	  PICTURE_PNG=$(abspath $(SLICE))/placed.png PICTURE_RESOLUTION=0.15 \
+	  openroad -exit flow/picture.tcl > $(SLICE)/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEW)/osd_slice.lef" \
+	  PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(abspath $(TOP))/placed.png PICTURE_RESOLUTION=0.2 \
+	  openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
+	@ls -l $(SLICE)/placed.png $(TOP)/placed.png
+
+# CI: osd_slice from the RTL through placement, its checks and its proof
+ci-flow: place-slice check-slice equiv-slice
+	python3 scripts/check_floorplan.py --level osd_slice --def $(SLICE)/placed.def \
+	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/osd_slice/config.mk
