@@ -55,7 +55,11 @@ module gazipur_osd (
   logic        bridge_ack;
   logic [31:0] bridge_rdata;
 
-  // segment bus
+  // segment bus, from the intake and after the centre register
+  logic [7:0]  intake_seg_valid;
+  logic [63:0] intake_seg_data;
+  logic        intake_seg_last;
+  logic [4:0]  intake_seg_box;
   logic [7:0]  seg_valid;
   logic [7:0]  seg_ready;
   logic [63:0] seg_data;
@@ -175,11 +179,11 @@ module gazipur_osd (
     .seg_tuser   (seg_tuser),
     .seg_tlast   (seg_tlast),
     .seg_tdest   (seg_tdest),
-    .seg_valid   (seg_valid),
+    .seg_valid   (intake_seg_valid),
     .seg_ready   (seg_ready),
-    .seg_data    (seg_data),
-    .seg_last    (seg_last),
-    .seg_box     (seg_box),
+    .seg_data    (intake_seg_data),
+    .seg_last    (intake_seg_last),
+    .seg_box     (intake_seg_box),
     .lane_busy   (lane_busy),
     .label_start (label_start),
     .label_age   (label_age),
@@ -188,6 +192,20 @@ module gazipur_osd (
     .drop_no_lane(drop_no_lane),
     .drop_stray  (drop_stray),
     .drop_bad_box(drop_bad_box)
+  );
+
+  osd_seg_relay u_seg_relay (
+    .clk      (clk),
+    .rst_n    (intake_rst_n),
+    .scan_en  (scan_en),
+    .in_valid (intake_seg_valid),
+    .in_data  (intake_seg_data),
+    .in_last  (intake_seg_last),
+    .in_box   (intake_seg_box),
+    .out_valid(seg_valid),
+    .out_data (seg_data),
+    .out_last (seg_last),
+    .out_box  (seg_box)
   );
 
   osd_xbar u_xbar (

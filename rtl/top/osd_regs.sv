@@ -156,10 +156,23 @@ module osd_regs (
     end
   end
 
+  // lane busy flags
+  // The flags come from slices up to 300 um away, so they are registered on
+  // arrival before they reach the counters and the read multiplexer.
+  logic [7:0] lane_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_busy_q <= '0;
+    else
+      lane_busy_q <= lane_busy;
+  end
+
   // render cycle counters
   // The count starts from the age of the label's first beat, plus the two
-  // clocks the start event takes to arrive. It stops while the lane is idle
-  // after its busy flag has been seen, and is copied on the done event.
+  // clocks the start event takes to arrive, less the clock that the busy flag
+  // spends in its arrival register. It stops while the lane is idle after its
+  // busy flag has been seen, and is copied on the done event.
   logic [7:0][31:0] lane_count;
   logic [7:0][31:0] lane_cycles;
   logic [7:0]       lane_running;
@@ -167,7 +180,7 @@ module osd_regs (
   logic [32:0]      start_sum;
   logic [31:0]      start_count;
 
-  assign start_sum = {1'b0, label_age} + 33'd2;
+  assign start_sum = {1'b0, label_age} + 33'd1;
   assign start_count = start_sum[32] ? '1 : start_sum[31:0];
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
@@ -185,9 +198,9 @@ module osd_regs (
         lane_running[l] <= 1'b0;
         lane_cycles[l] <= lane_count[l];
       end else if (lane_running[l]) begin
-        if (lane_busy[l])
+        if (lane_busy_q[l])
           lane_seen_busy[l] <= 1'b1;
-        if ((lane_busy[l] || !lane_seen_busy[l]) && lane_count[l] != '1)
+        if ((lane_busy_q[l] || !lane_seen_busy[l]) && lane_count[l] != '1)
           lane_count[l] <= lane_count[l] + 32'd1;
       end
     end
@@ -216,7 +229,7 @@ module osd_regs (
   always_comb begin
     case (word_q)
       WORD_ID: read_value = ID_VALUE;
-      WORD_STATUS: read_value = {24'b0, lane_busy};
+      WORD_STATUS: read_value = {24'b0, lane_busy_q};
       WORD_ERROR: read_value = {13'b0, error_drop, error_overflow, error_lane};
       default: read_value = box_value | lane_value;
     endcase
