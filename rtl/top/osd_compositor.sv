@@ -320,6 +320,7 @@ module osd_compositor (
   osd_video_out u_video_out (
     .clk       (main_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (flow & blend_valid),
     .push_data (blend_data),
     .push_sof  (blend_sof),

@@ -4,6 +4,7 @@
 module osd_video_out (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         push,
   input  logic [119:0] push_data,
@@ -22,13 +23,8 @@ module osd_video_out (
   logic         spare_valid;
   logic [121:0] spare;
   logic [121:0] incoming;
-  logic [121:0] next_if_taken;
-  logic [121:0] next_if_held;
 
-  // vout_ready only selects between two prepared values, to keep it short
   assign incoming = {push_eol, push_sof, push_data};
-  assign next_if_taken = spare_valid ? spare : incoming;
-  assign next_if_held = vout_valid ? {vout_eol, vout_sof, vout_data} : incoming;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,8 +36,23 @@ module osd_video_out (
     end
   end
 
+  // The output register loads when its beat is taken or it is empty. The load
+  // is a clock gate, so the late vout_ready from the north edge drives one gate
+  // enable instead of the select of 122 multiplexers.
+  logic load_clk;
+
+  osd_clock_gate u_load_gate (
+    .clk        (clk),
+    .enable     (vout_ready || !vout_valid || !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    {vout_eol, vout_sof, vout_data} <= spare_valid ? spare : incoming;
+  end
+
   always_ff @(posedge clk) begin
-    {vout_eol, vout_sof, vout_data} <= vout_ready ? next_if_taken : next_if_held;
     if (!spare_valid) begin
       spare <= incoming;
     end
