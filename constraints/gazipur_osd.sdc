@@ -33,10 +33,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Test mode
-# In shift the scan enable is held; in func it stays free, so that the flow
-# times and repairs the shift paths too.
+# Sign-off holds scan_en at 1 in shift and at 0 in func. The flow, which
+# reads this file without a mode, leaves it free, so that its hold repair
+# also sees the shift paths.
+set signoff_run [expr {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]}]
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$signoff_run} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -91,8 +95,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 
 # Scan
 # In shift the tester's pins get half the period outside, as APB does, and
-# scan_en is held. In func the three ports get half the core period, which
-# only serves to time and repair the scan paths in the flow.
+# scan_en is held. In func the three ports get half the core period.
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max 5000.0 [get_ports scan_in*]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
@@ -106,10 +109,11 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
 }
 
-# The scan ports move only in shift, and scan_en is then held for several
-# slow clocks before a capture edge. No path through them is used at the
-# core period, and some cross the die, so in func they get four periods.
-if {$mode ne "shift"} {
+# Flow only: with scan_en free the scan ports' paths cross the die at the
+# core period, which no test uses. The flow gives them four periods so that
+# it neither buffers nor upsizes for them. Sign-off never reads this, since
+# it holds scan_en at 0 in func and times the scan ports at 10 ns in shift.
+if {$mode ne "shift" && !$signoff_run} {
   set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 4 -to [get_ports scan_out*]

@@ -34,10 +34,14 @@ foreach memory {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
 }
 
 # Test mode
-# In shift the scan enable is held; in func it stays free, so that the flow
-# times and repairs the shift paths too.
+# Sign-off holds scan_en at 1 in shift and at 0 in func. The flow, which
+# reads this file without a mode, leaves it free, so that its hold repair
+# also sees the shift paths.
+set signoff_run [expr {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]}]
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$signoff_run} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Port drivers and loads
@@ -100,9 +104,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# scan_en changes only in shift and is then held for several slow clocks
-# before a capture edge, so in func its paths get four core periods.
-if {$mode ne "shift"} {
+# Flow only: with scan_en free its tree would have to reach every flop in
+# one core period, which no test uses. The flow gives it four periods so that
+# it does not buffer for it. Sign-off never reads this, since it holds scan_en
+# at 0 in func and times it at 10 ns in shift.
+if {$mode ne "shift" && !$signoff_run} {
   set_multicycle_path -setup 4 -from [get_ports scan_en]
   set_multicycle_path -hold 3 -from [get_ports scan_en]
 }

@@ -9,7 +9,7 @@ def = "build/gazipur_osd/placed.def"
 [[macro]]
 name = "osd_slice"
 lef = "build/osd_slice/abstract/osd_slice.lef"
-lib = { slow = "build/osd_slice/abstract/osd_slice_slow.lib", fast = "build/osd_slice/abstract/osd_slice_fast.lib" }
+lib = { slow = "build/osd_slice/abstract/osd_slice_slow.lib", typical = "build/osd_slice/abstract/osd_slice_typical.lib", fast = "build/osd_slice/abstract/osd_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -36,3 +36,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Drivers and loads of the top ports, and the budgets that the specification
+# gives beyond the locked ones: the scan ports, and every data port in shift,
+# where the tester's pins get half (scan) or 30% (the rest) of the period.
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["vin_ready"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["vout_*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
