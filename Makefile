@@ -16,7 +16,7 @@ SLICE_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/osd_slice.sv
 
 .NOTPARALLEL:
-.PHONY: synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
+.PHONY: test synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow
 
 # A stage runs only if the contents of its inputs differ from those of its
@@ -195,3 +195,9 @@ pictures:
 ci-flow: place-slice check-slice equiv-slice
 	python3 scripts/check_floorplan.py --level osd_slice --def $(SLICE)/placed.def \
 	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/osd_slice/config.mk
+
+# Tests ----------------------------------------------------------------------
+
+# The whole test sequence that CI runs, with a line a step and a count
+test:
+	python3 scripts/test_all.py

@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""The project's test sequence, as CI runs it: one line a step and a count at the end."""
+
+import argparse
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+THREADS = os.environ.get("THREADS", "6")
+
+STEPS = [
+    ("model", "cd model && python3 -m pytest -q"),
+    ("unit benches", "python3 scripts/unit_benches.py --jobs 4"),
+    ("sign-off gazipur_osd: lock, design, bench, mutants",
+     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants -j {THREADS} --out build/signoff/ci_top"),
+    ("sign-off osd_slice: lock, design",
+     f"signoff run signoff/osd_slice.toml --only lock,design -j {THREADS} --out build/signoff/ci_slice"),
+    ("osd_slice through placement, layout checks, equivalence", f"make ci-flow THREADS={THREADS}"),
+    ("floorplan and scan check, with a moved pin caught", "make check-floorplan"),
+    ("early sign-off osd_slice",
+     f"signoff run signoff/osd_slice.toml --early build/osd_slice/placed.def -j {THREADS} --out build/signoff/ci_slice_early"),
+    ("gazipur_osd through placement", f"make abstract-slice place-top check-top THREADS={THREADS}"),
+    ("early sign-off gazipur_osd",
+     f"signoff run signoff/gazipur_osd.toml --early build/gazipur_osd/placed.def -j {THREADS} --out build/signoff/ci_top_early"),
+    ("own checks: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", help="comma-separated step numbers, from 1")
+    args = parser.parse_args()
+    chosen = {int(n) for n in args.only.split(",")} if args.only else set(range(1, len(STEPS) + 1))
+    logs = ROOT / "build" / "test"
+    logs.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for number, (name, command) in enumerate(STEPS, 1):
+        if number not in chosen:
+            continue
+        log = logs / f"step{number}.log"
+        started = time.time()
+        with open(log, "w") as out:
+            code = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
+        seconds = time.time() - started
+        verdict = "PASS" if code == 0 else "FAIL"
+        print(f"{verdict} {number:2d} {name} ({seconds:.0f} s)", flush=True)
+        if code != 0:
+            tail = log.read_text(errors="replace").splitlines()[-15:]
+            print("\n".join("     " + line for line in tail), flush=True)
+        passed += code == 0
+        failed += code != 0
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
