@@ -16,7 +16,7 @@ SLICE_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/osd_slice.sv
 
 .NOTPARALLEL:
-.PHONY: test synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
+.PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow
 
 # A stage runs only if the contents of its inputs differ from those of its
@@ -190,6 +190,14 @@ pictures:
 	  PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$(abspath $(TOP))/placed.png PICTURE_RESOLUTION=0.2 \
 	  openroad -exit flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 	@ls -l $(SLICE)/placed.png $(TOP)/placed.png
+
+# Small copies of the placed pictures for the README, committed in doc/pictures.
+# The layouts are drawn fine enough to show the cells, then scaled down.
+doc-pictures: pictures
+	@mkdir -p doc/pictures
+	convert $(SLICE)/placed.png -resize 640x -colors 64 -strip doc/pictures/osd_slice_placed.png
+	convert $(TOP)/placed.png -resize 480x -colors 64 -strip doc/pictures/gazipur_osd_placed.png
+	@ls -l doc/pictures
 
 # CI: osd_slice from the RTL through placement, its checks and its proof
 ci-flow: place-slice check-slice equiv-slice
