@@ -162,3 +162,53 @@ that changed something are in the files named.
      - not routed
      - 10,338.2
      - 82.3%
+   * - lane buffer of 32 segments (``top-segment-bus.rst``)
+     - slice
+     - placed
+     - 37.6
+     - 0.0
+     - -9.4
+     - 0.0991
+     - not routed
+     - 5,131.1
+     - 55.8%
+   * - segment bus register, placed by the intake
+     - top
+     - placed
+     - -90.6
+     - -358.2
+     - 13.4
+     - not kept
+     - not routed
+     - 10,386.4
+     - 83.0%
+   * - segment bus register, region added before the scan swap
+     - top
+     - placed
+     - -20.0
+     - -262.5
+     - 20.5
+     - not kept
+     - not routed
+     - 10,378.4
+     - 83.0%
+   * - output register loaded by a clock gate, region still before the swap
+     - top
+     - placed
+     - -151.9
+     - -1,019.4
+     - 20.7
+     - not kept
+     - not routed
+     - 10,336.4
+     - 83.0%
+   * - region filled after the scan swap
+     - top
+     - placed
+     - 29.1
+     - 0.0
+     - 23.7
+     - 0.0995
+     - not routed
+     - 10,347.9
+     - 83.0%
