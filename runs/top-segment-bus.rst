@@ -12,7 +12,9 @@ The workload run measured 101.98% of the line bound. Every lane met
 start up to 38 new segments on one line, often in the same clocks, and the
 lanes share one beat a clock of the stream. With eight entries in a lane's
 input buffer, lane 0's pass 0 of line 4 took 62 clocks for 26 new segments.
-A stream model of the labels' line counts gave, for a paced stream:
+A scratch model of the stream (not kept in the repository), fed the text
+labels' per-line counts from ``tests/cases/lines.hex`` and ``labels.hex``,
+gave for a stream that paces each beat to its lane:
 
 ============== ===========================
 Buffer depth   Worst label, % of its bound
