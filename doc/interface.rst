@@ -191,16 +191,19 @@ more than 8 ``pclk`` cycles after the access phase begins. Back-to-back
 accesses follow at the same rate, because the bridge starts the next request
 only once it has seen the last acknowledge fall and PENABLE low. ``apb_prdata``
 is the register value in the cycle where PREADY = 1 on a read, and 0 at every
-other time. PSLVERR is 1 only together with PREADY.
+other time. PREADY is 1 only in the last cycle of an access phase, and
+PSLVERR only together with PREADY.
 
 While the core is in reset, as seen through the core-reset synchronizer, an
 access completes after two wait states with PSLVERR = 1, read data 0 and no
 effect. That also holds for two or three ``pclk`` cycles after the core has
 left reset. While ``presetn`` is asserted, PREADY stays 0 and no access
-completes. An access that starts in the first cycle after ``presetn`` is
-released completes normally. One that starts right after the core reset ends
-completes with PSLVERR until the synchronizer shows the release, and normally
-after that. No access takes effect twice.
+completes. The bridge leaves reset on the second rising edge of ``pclk``
+after ``presetn`` rises and first samples the port on the third, so an access
+whose setup phase is in the first cycle after the release completes normally
+but takes one cycle more than usual. One that starts right after the core
+reset ends completes with PSLVERR until the synchronizer shows the release,
+and normally after that. No access takes effect twice.
 
 ``apb_paddr[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes,
 with PSLVERR = 0. Unused bits read 0 and ignore writes. Every register resets

@@ -159,11 +159,13 @@ module osd_tb
     .vout_eol         (vout_eol),
     .seg_tready       (seg_tready),
     .pclk             (pclk),
+    .presetn          (presetn),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
     .apb_paddr        (apb_paddr),
     .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .programmed_views (programmed_views)
@@ -548,6 +550,21 @@ module osd_tb
       u_score.set_known(box, 1);
     endtask
 
+    // a label sent to another box of the same height holds the same image
+    task take_image_to(input int label, input int box);
+      for (int index = 0; index < LINE_WORDS * box_lines(box); index++)
+        u_score.load_word(box, index, u_cases.image_word(label, index));
+      u_score.set_known(box, 1);
+    endtask
+
+    // One edge left of pixel 0 over every subscanline of the box puts 256 into
+    // pixel 0 on each line, so every pixel of the box gets coverage 15.
+    function logic [71:0] fill_beat(input int box);
+      logic [63:0] segment;
+      segment = {24'hFD_8000, 22'd0, 7'd0, 7'(4 * box_lines(box) - 1), 1'b1, 3'b000};
+      return {1'b0, 1'b1, 1'b1, 5'(box), segment};
+    endfunction
+
     task wait_seg_idle();
       int clocks;
       clocks = 0;
@@ -847,6 +864,68 @@ module osd_tb
       run_batch('{LIVE_129, SLOPE_0P5, SLOPE_4, SLOPE_32, SLOPE_500, OVERLAP, CLIPPED}, 0);
 
       check_boxes('{0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}, 4);
+
+      render_under_reads();
+    endtask
+
+    // Eight lanes write while a frame of nine stacked boxes reads one word a
+    // clock. All boxes share their base modulo 64, so reads and writes meet on
+    // every bank of every slice. The lanes first render fill and empty labels,
+    // started 20 clocks apart so that their writes spread over the frame's
+    // reads, and then live_127, which takes entries 64 to 127 of every edge
+    // list. Its last lines are empty over the fill before it, so a write that
+    // waits behind a read and never lands shows.
+    task render_under_reads();
+      localparam int ROUNDS = 4;
+      localparam int STAGGER = 20;
+      int targets[$];
+      int stack[$];
+      logic [31:0] expected_error;
+      targets = '{0, 1, 2, 3, 4, 5, 6, 7};
+      stack = '{8, 9, 10, 11, 12, 13, 14, 15, 16};
+
+      foreach (stack[k])
+        write_box(stack[k], box_position(0, 0), box_control(1, 1'(k % 2), k), glyph_colour(stack[k]),
+                  panel_colour(stack[k]));
+      disable_other_boxes(stack);
+      u_video.repeat_frames = 1;
+      start_video(LINE_PIXELS, 32, TAG_HASH, 16);
+      repeat (100) @(negedge clk);
+
+      for (int round = 0; round < ROUNDS; round++) begin
+        real base_ns;
+        base_ns = $realtime;
+        foreach (targets[k]) begin
+          logic [71:0] word;
+          word = ((ROUNDS - round) % 2 == 1) ? fill_beat(targets[k]) : u_cases.beat(LABEL_EMPTY, 0);
+          word[68:64] = 5'(targets[k]);
+          void'(u_seg.push(word, base_ns + clock_ns * real'(STAGGER * k)));
+          u_score.set_known(targets[k], 0);
+        end
+        wait_lanes_idle();
+      end
+
+      expected_error = '0;
+      foreach (targets[k])
+        expected_error |= label_error_bits(LIVE_127, k);
+      for (int index = 0; index < u_cases.beat_count(LIVE_127); index++)
+        foreach (targets[k]) begin
+          logic [71:0] word;
+          word = u_cases.beat(LIVE_127, index);
+          word[68:64] = 5'(targets[k]);
+          void'(u_seg.push(word));
+          if (index == 0)
+            u_score.set_known(targets[k], 0);
+        end
+      wait_lanes_idle();
+      u_video.repeat_frames = 0;
+      u_video.wait_frames();
+      drain_video();
+      expect_error(expected_error);
+
+      foreach (targets[k])
+        take_image_to(LIVE_127, targets[k]);
+      check_boxes(targets, 4);
     endtask
 
     // ------------------------------------------------------------------
@@ -1032,6 +1111,44 @@ module osd_tb
       run_frame(768, 40, TAG_STRIPES, 10);
       if (u_score.shown[0] == 0 || u_score.shown[1] != 0)
         complain("the stacked boxes of one window did not resolve to box 0");
+
+      far_positions();
+    endtask
+
+    // Positions with high bits set: a frame of 8,224 lines two beats wide with
+    // boxes across lines 256, 512 and on to 8,191, then three lines of 8,704
+    // pixels with boxes across x = 1,024, 2,048 and on to 8,188. Box 5 sits
+    // far out on both axes and stays off the narrow frame.
+    task far_positions();
+      int boxes[$];
+      int tops[$];
+      int lefts[$];
+      boxes = '{0, 1, 2, 3, 4, 16};
+      tops = '{240, 500, 1012, 2040, 4090, 8191};
+      foreach (boxes[k])
+        write_box(boxes[k], box_position(4 * (k % 2), tops[k]), box_control(1, 1'(k != 2), k + 1),
+                  glyph_colour(boxes[k]), panel_colour(boxes[k]));
+      write_box(5, box_position(8188, 8100), box_control(1, 1, 7), glyph_colour(5), panel_colour(5));
+      u_score.clear_shown();
+      run_frame(8, 8224, TAG_SELECT, 16);
+      foreach (boxes[k])
+        if (u_score.shown[boxes[k]] != (8 - 4 * (k % 2)) * box_lines(boxes[k]))
+          complain($sformatf("box %0d at line %0d: %0d of the pixels of the tall frame shown", boxes[k], tops[k],
+                             u_score.shown[boxes[k]]));
+
+      lefts = '{1020, 2044, 4092, 6140, 8188};
+      boxes = '{0, 1, 2, 3, 16};
+      foreach (boxes[k])
+        write_box(boxes[k], box_position(lefts[k], k % 3), box_control(1, 1'(k != 1), k + 1),
+                  glyph_colour(boxes[k]), panel_colour(boxes[k]));
+      write_box(4, box_position(8188, 3), box_control(1, 1, 6), glyph_colour(4), panel_colour(4));
+      write_box(5, box_position(0, 8191), box_control(1, 1, 7), glyph_colour(5), panel_colour(5));
+      u_score.clear_shown();
+      run_frame(8704, 3, TAG_SELECT, 16);
+      foreach (boxes[k])
+        if (u_score.shown[boxes[k]] != LINE_PIXELS * (3 - k % 3))
+          complain($sformatf("box %0d at x %0d: %0d of the pixels of the wide frame shown", boxes[k], lefts[k],
+                             u_score.shown[boxes[k]]));
     endtask
 
     // ------------------------------------------------------------------

@@ -17,11 +17,13 @@ module osd_tb_scoreboard
   input logic         vout_eol,
   input logic         seg_tready,
   input logic         pclk,
+  input logic         presetn,
   input logic         apb_psel,
   input logic         apb_penable,
   input logic         apb_pwrite,
   input logic [11:0]  apb_paddr,
   input logic [31:0]  apb_pwdata,
+  input logic [31:0]  apb_prdata,
   input logic         apb_pready,
   input logic         apb_pslverr,
   output box_view_t   programmed_views [BOXES]
@@ -138,6 +140,52 @@ module osd_tb_scoreboard
     if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && apb_pwrite === 1'b1 &&
         apb_pslverr === 1'b0)
       note_write(apb_paddr, apb_pwdata);
+
+  // APB port rules and access lengths. An access whose setup phase is in the
+  // first cycle after presetn rises takes one cycle more, because the bridge
+  // first samples the port on the third pclk edge after the release.
+  int pclk_edges = 0;
+  int release_edge = -1;
+  bit release_pending = 0;
+  int setup_edge = 0;
+  bit setup_valid = 0;
+
+  always @(posedge presetn)
+    release_pending = 1;
+
+  always @(posedge pclk) begin
+    int length;
+    int shortest;
+    pclk_edges++;
+    if (presetn !== 1'b1) begin
+      setup_valid = 0;
+    end else begin
+      if (release_pending) begin
+        release_edge = pclk_edges;
+        release_pending = 0;
+      end
+      if (apb_pready !== 1'b0 && (apb_psel !== 1'b1 || apb_penable !== 1'b1))
+        complain($sformatf("PREADY is %b outside an access phase", apb_pready));
+      if (apb_pslverr !== 1'b0 && apb_pready !== 1'b1)
+        complain($sformatf("PSLVERR is %b without PREADY", apb_pslverr));
+      if (apb_prdata !== '0 && !(apb_pready === 1'b1 && apb_pslverr === 1'b0 && apb_pwrite === 1'b0))
+        complain($sformatf("PRDATA is %08h outside the last cycle of a read", apb_prdata));
+      if (apb_psel === 1'b1 && apb_penable === 1'b0) begin
+        setup_edge = pclk_edges;
+        setup_valid = 1;
+      end else if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1 && setup_valid) begin
+        setup_valid = 0;
+        length = pclk_edges - setup_edge + 1;
+        shortest = (setup_edge == release_edge) ? 8 : 7;
+        if (length > 10)
+          complain($sformatf("APB access took %0d pclk cycles, PREADY more than 8 after the access phase began",
+                             length));
+        else if (apb_pslverr === 1'b0 && (length < shortest || length > shortest + 1))
+          complain($sformatf("APB access took %0d pclk cycles (setup %0d cycles after presetn rose), expected %0d",
+                             length, setup_edge - release_edge + 1, shortest));
+      end
+    end
+  end
 
   // A box register write that is still on the bus when a frame starts makes
   // the frame's box set uncertain, unless the box stays disabled either way.
