@@ -235,10 +235,11 @@ module osd_regs (
     endcase
   end
 
+  // The read data is not reset. A core reset that falls after a read was made
+  // may still let the bridge finish that read before it sees the reset, and
+  // it must then hand over the value read, not a cleared one.
   always_ff @(posedge gated_clk) begin
-    if (!rst_n)
-      bridge_rdata <= '0;
-    else if (pending)
+    if (pending)
       bridge_rdata <= write_q ? '0 : read_value;
   end
 

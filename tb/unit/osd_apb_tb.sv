@@ -526,6 +526,38 @@ module osd_apb_tb;
     end
   endtask
 
+  // rst_n at many phases of a read: the read either ends with PSLVERR or
+  // returns the value it read, never a value that the reset cleared
+  task automatic test_reset_during_read();
+    int errors;
+    $display("test rst_n pulses during a read");
+    errors = 0;
+    for (int step = 0; step < 32; step++) begin
+      logic [31:0] rdata;
+      bit slverr;
+      bit done;
+      real delay;
+      delay = 0.7 + 2.3 * step;
+      fork
+        apb_access(0, 12'h000, 32'h0, rdata, slverr, done);
+        begin
+          #(delay);
+          rst_n = 1'b0;
+          #(20 * CLK_PERIOD);
+          rst_n = 1'b1;
+        end
+      join
+      if (!done)
+        fail($sformatf("read interrupted at %0.1f ns did not end", delay));
+      else if (!slverr && rdata !== 32'h4F53_4401)
+        fail($sformatf("read interrupted at %0.1f ns ended without PSLVERR with %h", delay, rdata));
+      errors += slverr;
+      settle();
+      read_check(12'h000, 32'h4F53_4401);
+    end
+    $display("  %0d of 32 reads ended with PSLVERR", errors);
+  endtask
+
   // presetn at many phases of a write, then an access in the first clock
   task automatic test_presetn_during_write();
     int landed;
@@ -667,6 +699,7 @@ module osd_apb_tb;
     test_lane_cycles();
     test_core_reset_errors();
     test_reset_during_write();
+    test_reset_during_read();
     test_presetn_during_write();
     test_both_resets();
     test_slow_apb_clock();
