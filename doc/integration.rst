@@ -18,7 +18,9 @@ Input        Requirement
 ===========  ============================================================================
 ``clk``      1.125 GHz (888.8 ps) in functional mode, 100 MHz in scan shift
 ``pclk``     100 MHz (10 ns), asynchronous to ``clk`` in functional mode. In scan shift
-             it comes from the same tester clock as ``clk``, in phase
+             it comes from the same tester clock as ``clk``, in phase. Its period must
+             not exceed 30 ns, so that the shortest core reset (36.4 ns) always holds a
+             ``pclk`` edge with margin and the bridge sees it
 ``rst_n``    active low, any length, may be asserted asynchronously. ``clk`` must run
              while it is asserted for the ports to go quiet, and from its release on
 ``presetn``  active low, any length, may be asserted asynchronously. ``pclk`` must run
@@ -26,7 +28,7 @@ Input        Requirement
 ===========  ============================================================================
 
 The two resets may be asserted and released in any order. The block
-stretches the core reset to 40 clocks internally, so a glitch on ``rst_n`` is
+stretches the core reset to at least 41 clocks internally (36.4 ns), so a glitch on ``rst_n`` is
 a full reset of the core. After ``rst_n`` is released, the core leaves reset
 43 clocks later and each lane then spends 128 clocks clearing its
 accumulators. A label sent meanwhile waits, so firmware needs no delay. APB
@@ -116,5 +118,6 @@ Firmware rules
 * Send again every label that a core reset interrupted.
 * Box register writes show from the next frame. Writes to several registers of
   one box may straddle a frame start.
-* Poll STATUS for all zero to know that every label has been written, and read
-  ERROR for dropped beats, segments and labels.
+* Poll STATUS for all zero to know that every label has left the lanes; its
+  last words reach their banks within a few tens of clocks. Read ERROR for
+  dropped beats, segments and labels.

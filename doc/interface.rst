@@ -4,7 +4,8 @@ gazipur-osd interface
 ``gazipur_osd`` has four interfaces: video in and video out on ``core_clk``, a
 segment stream on ``core_clk`` and an APB3 register port on ``apb_clk``. Every
 top output comes straight from a flop, and every top input other than clocks,
-resets and scan goes first into a flop. The hardened slice ``osd_slice`` talks
+resets and scan goes first into a flop, except ``vout_ready``, which enables
+the clock gate of the video output register. The hardened slice ``osd_slice`` talks
 to the spine only, through ports that are registered inside the slice. Timing
 budgets, drivers and loads are in ``doc/integration.rst`` and
 ``doc/spec.rst``.
@@ -368,9 +369,15 @@ Port                 Dir  Width  Meaning
 last ``wr_`` beat has been sent, and during the clear after a reset. The
 crossbar takes every beat that holds a credit, so the label's last words are in
 the spine by then. Credits still on their way back are counted when they
-arrive, and contention in the crossbar does not lengthen the label. A later
-label for the same box writes its first word at least 128 clocks after it binds,
-long after the old words have reached their banks.
+arrive, and contention in the crossbar does not lengthen the label. When busy
+falls, at most the label's last few words (on its last line) can still wait in
+the crossbar or a bank-write buffer, for a few tens of clocks at the most,
+because reads take a bank for one clock at a time. A later label for the same
+box reaches those words' addresses only on its own last line, thousands of
+clocks later, so the later label always wins. STATUS reading all zero
+therefore means that every word has left the lanes, not that every word is in
+its bank; a core reset within those few clocks can lose the last words of a
+label.
 
 Credits
 ~~~~~~~

@@ -37,12 +37,13 @@ one lane and eight overlay banks, so all 96 SRAMs are inside the slices. The
 plan gave 22,000 cells a slice and 18,000 at the top, 194,000 in all. The
 slice's split below is the planning estimate. Hold buffers on macro inputs,
 which can add about 5,000 cells a slice after clock tree synthesis, are not
-counted.
+counted. Synthesis gives 28,146 cells a slice (7,146 registers) and 51,257 at
+the top (15,843 registers), as ``runs/table.rst`` records.
 
 ===================================  ======  ==========================
 ``osd_slice`` unit                   Cells   Main storage
 ===================================  ======  ==========================
-segment input buffer                 1,200   8 beats of 70 bits
+segment input buffer                 1,200   32 beats of 62 bits
 edge stepping and pass control       2,600   edge list, two 64x64 files
 crossing engines A and B             1,800
 accumulator update with forwarding   3,200   two 128x64 files
@@ -159,7 +160,7 @@ so that gated registers see reset edges.
 same way, without a stretch. The core reset level reaches the APB domain
 through a plain two-flop ``pclk`` synchronizer that has no reset of its own, so
 it shows the true core state in the first ``pclk`` cycle after ``presetn`` is
-released. The 40-clock stretch lasts 35.6 ns, more than three ``pclk`` periods,
+released. The stretch lasts at least 41 core clocks (36.4 ns), more than three ``pclk`` periods,
 so this synchronizer never misses a core reset. The bridge's state, PREADY and
 PSLVERR depend only on that synchronized level and on ``pclk`` registers.
 
@@ -216,10 +217,16 @@ Forwarded beats go up the spine on one 64-bit segment bus (``seg_data``,
 ``seg_last``, ``seg_box``) with a valid for each lane. A beat accepted at the
 port at edge n is on the bus after edge n + 1 when nothing is ahead of it. The
 intake holds 32 credits a lane, one per entry of the lane's input buffer, and
-sends at most one beat a clock. The buffer holds a whole line of new segments
-(the text labels start up to 38 on one line), so the stream can fill it during
-the line before, while other lanes take their own bursts. Beats that cannot be forwarded stall the stream
-behind them.
+sends at most one beat a clock. The buffer holds 32 segments, so a stream
+that sends each beat about a line ahead of its lane fills most lines' new
+segments during the line before, while other lanes take their own bursts. With
+8 entries the workload of eight text labels (up to 38 new segments on one line)
+reached 101.7% of the line bound, and with 32 it meets it. The buffer costs
+about 950 um2 of a slice's cells. Note that no buffer depth serves every case:
+eight labels that each start 38 segments on the same line in the same clocks
+need 304 beats of the one-beat-a-clock stream within about 38 clocks, and miss
+the bound by about 2%. Beats that cannot be forwarded stall the stream behind
+them.
 
 The stream cannot deadlock. A lane that waits for beats has emptied its buffer,
 so it holds all its credits, and a lane without credits is busy with passes or

@@ -212,6 +212,7 @@ active set        main    a frame's first beat enters P
 input entry (2)   main    a beat is taken into that entry
 return entry (7)  main    a returned word goes into that entry
 word (36)         main    slot 6 writes that box and parity
+output load       main    ``vout_ready`` is high or the output register is empty
 ================  ======  ===================================================
 
 The busy flag is one flop on the free clock, set while any beat, read or

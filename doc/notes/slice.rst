@@ -197,7 +197,7 @@ Credit depths
      - Credits held by the sender
    * - ``seg_`` (intake to lane)
      - lane segment input buffer
-     - 8
+     - 32
    * - ``wr_`` (lane to crossbar)
      - crossbar input buffer of the lane
      - 4
