@@ -169,3 +169,59 @@ A later reading of the plan found five more cases, numbered L-1 to L-5.
      - All box registers are copied to an active set on each accepted
        ``vin_sof`` beat.
      - run ``windows``, ``osd_compositor_tb.sv``
+
+Later changes to the plan were reviewed the same way: the 32-entry lane
+buffer, ``lane_busy`` falling when the last word leaves the lane, the
+register stage of the segment bus, the video output register loaded through a
+clock gate, and the 41-clock core reset seen through a plain ``pclk``
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - C-1
+     - A read of ID with ``rst_n`` falling just after the core had answered
+       it: the bridge still saw the old acknowledge and returned the cleared
+       read data (0) without PSLVERR.
+     - moderate
+     - The register file's read data register has no reset, so such a read
+       returns the value it read.
+     - ``osd_apb_tb.sv`` (reads interrupted at 32 phases)
+   * - C-2
+     - With ``pclk`` slower than 36 ns both of its edges could miss the
+       shortest core reset, and the bridge then waited for an acknowledge
+       forever.
+     - moderate
+     - ``pclk`` is specified at 100 MHz, and its period must not exceed
+       30 ns. The 41-clock reset holds a ``pclk`` edge with margin.
+     - ``osd_apb_tb.sv`` (slow APB clock), integration notes
+   * - C-3
+     - Eight labels that each start 38 segments on one line in the same
+       clocks need 304 beats of the one-beat-a-clock stream within about 38
+       clocks, whatever the buffer depth.
+     - moderate
+     - No fix. The 32-entry buffer serves the workload of eight text labels
+       (100.00% of the bound, against 101.7% with 8 entries), and the
+       specification states the case it cannot serve.
+     - run ``workload``
+   * - C-4
+     - The stated reason for the write order after ``lane_busy`` falls (128
+       clocks before a new label's first write) was wrong: a label with an
+       empty first line writes after about 14 clocks.
+     - minor
+     - The order holds because only the old label's last words can still be
+       in the spine, and the new label reaches those addresses on its own
+       last line. The interface states this, and what STATUS all zero means.
+     - run ``labels18`` (relabelling a busy box)
+   * - C-5
+     - Stale figures in the documents (buffer depth, reset length, the
+       compositor's gate table, ``vout_ready`` into a flop).
+     - minor
+     - Corrected.
+     - none needed
