@@ -200,7 +200,7 @@ synchronizer.
      - moderate
      - ``pclk`` is specified at 100 MHz, and its period must not exceed
        30 ns. The 41-clock reset holds a ``pclk`` edge with margin.
-     - ``osd_apb_tb.sv`` (slow APB clock), integration notes
+     - the integration notes state the limit; no test runs ``pclk`` at 30 ns
    * - C-3
      - Eight labels that each start 38 segments on one line in the same
        clocks need 304 beats of the one-beat-a-clock stream within about 38
