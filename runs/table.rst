@@ -4,7 +4,7 @@ Runs
 Decisive runs of synthesis, floorplan and placement, newest last. Timing is
 at SS (0.63 V, 100 C) after detailed placement, with scan flops, clock
 gates, derates and uncertainty, ideal clocks and placement parasitics.
-Nothing is routed yet, so there is no DRC count. Overflow is global
+Nothing is routed at this stage, so there is no DRC count. Overflow is global
 placement's final overflow. Area is the standard cells' (taps included);
 utilization counts cells and macros over the core. Records of the runs
 that changed something are in the files named.
@@ -211,4 +211,164 @@ that changed something are in the files named.
      - 0.0995
      - not routed
      - 10,347.9
+     - 83.0%
+
+Slice after the clock tree
+--------------------------
+
+From the clock tree on, the slice is timed at SS and FF together, with
+propagated clocks: on placement estimates after the tree, and on extracted
+wires after routing. WNS and TNS are setup at SS, hold is the worst hold
+slack at FF. Overflow counts the tracks by which global routing exceeds its
+derated capacity, on edges that all still have free tracks. DRC counts the
+detailed router's markers. Cells leave out taps, fillers and decaps, and
+area counts the standard cells and taps. Skew is the spread of the
+registers' mean clock arrivals at SS, insertion their mean. Up to the row
+with the tree settings of OpenROAD only, both also counted the memory clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Hold buffers
+     - Skew (ps)
+     - Insertion (ps)
+   * - memories on the nearest leaf (``slice-memory-clocks.rst``)
+     - tree
+     - 7.0
+     - 0.0
+     - 0.4
+     -
+     -
+     -
+     -
+     - 4,255
+     - 60.3
+     - 315.0
+   * - a leaf buffer for each memory, rebalanced
+     - tree
+     - 9.9
+     - 0.0
+     - 10.0
+     -
+     -
+     - 34,892
+     - 5,495.9
+     - 3,439
+     - 27.6
+     - 314.6
+   * - the same, routed, banks abutted (``slice-stacked-banks.rst``)
+     - routed
+     - 14.3
+     - 0.0
+     - 8.6
+     - 24
+     - 4
+     - 35,956
+     - 5,585.3
+     - 4,514
+     - 27.6
+     - 298.1
+   * - banks 48 nm apart
+     - routed
+     - 15.6
+     - 0.0
+     - 8.3
+     -
+     - 4
+     - 35,581
+     - 5,548.2
+     - 4,464
+     - 41.2
+     - 293.4
+   * - banks 96 nm apart
+     - tree
+     - 20.4
+     - 0.0
+     - 10.0
+     -
+     -
+     - 35,183
+     - 5,499.8
+     - 3,886
+     - 32.4
+     - 330.5
+   * - banks 96 nm apart (``slice-routed-signoff.rst``)
+     - routed
+     - 17.7
+     - 0.0
+     - 7.6
+     - 19
+     - 0
+     - 36,101
+     - 5,600.9
+     - 4,804
+     - 34.7
+     - 314.1
+   * - tree settings of OpenROAD only, leaf copies for the memories
+     - tree
+     - 4.1
+     - 0.0
+     - 10.0
+     -
+     -
+     - 34,921
+     - 5,494.1
+     - 3,665
+     - 41.8
+     - 338.3
+   * - the same
+     - routed
+     - 15.0
+     - 0.0
+     - 8.2
+     - 9
+     - 0
+     - 35,899
+     - 5,582.8
+     - 4,647
+     - 46.3
+     - 327.8
+   * - strongest leaf buffer for the memories
+     - tree
+     - 13.3
+     - 0.0
+     - 7.8
+     -
+     -
+     - 35,071
+     - 5,520.6
+     - 3,670
+     - 14.2
+     - 338.4
+   * - the same
+     - routed
+     - 25.8
+     - 0.0
+     - 9.0
+     - 12
+     - 0
+     - 35,998
+     - 5,610.3
+     - 4,581
+     - 17.9
+     - 327.7
+   * - CI run from a clean clone at ``feb1681`` (read data kept through reset)
+     - top
+     - placed
+     - -10.0
+     - -10.0
+     - 13.8
+     - 0.0989
+     - not routed
+     - 10,345.1
      - 83.0%

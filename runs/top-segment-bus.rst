@@ -71,3 +71,9 @@ region filled after the swap      +29.1      0.0        23.7
 
 Timing here is at placement with ideal clocks; the clock tree, timing
 repair and routing were not run.
+
+A later run from a clean clone (``feb1681``) placed the top at -10.0 ps on a
+single endpoint, in the compositor's blend: a carry through eight full adders
+of ``osd_blend_channel`` from ``x_coverage[12]``, whose register drives 12
+loads. It met with 0.1 ps in an earlier run, so it moves with placement;
+timing repair after the clock tree has not run on it yet.
