@@ -64,11 +64,47 @@ module osd_slice (
     wr_ready_q <= wr_ready;
     bank_wr_valid_q <= bank_wr_valid;
     bank_rd_valid_q <= bank_rd_valid;
+  end
+
+  // Each data register loads only with its valid, through a clock gate that
+  // the port's valid opens, so an idle slice clocks none of them.
+  logic seg_port_clk;
+  logic bank_wr_port_clk;
+  logic bank_rd_port_clk;
+
+  osd_clock_gate u_seg_port_gate (
+    .clk        (clk),
+    .enable     (seg_valid || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk  (seg_port_clk)
+  );
+
+  osd_clock_gate u_bank_wr_port_gate (
+    .clk        (clk),
+    .enable     (bank_wr_valid || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk  (bank_wr_port_clk)
+  );
+
+  osd_clock_gate u_bank_rd_port_gate (
+    .clk        (clk),
+    .enable     (bank_rd_valid || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk  (bank_rd_port_clk)
+  );
+
+  always_ff @(posedge seg_port_clk) begin
     seg_data_q <= seg_data;
     seg_last_q <= seg_last;
     seg_box_q <= seg_box;
+  end
+
+  always_ff @(posedge bank_wr_port_clk) begin
     bank_wr_addr_q <= bank_wr_addr;
     bank_wr_data_q <= bank_wr_data;
+  end
+
+  always_ff @(posedge bank_rd_port_clk) begin
     bank_rd_addr_q <= bank_rd_addr;
   end
 
@@ -433,21 +469,49 @@ module osd_slice (
       lane_overflow <= 1'b0;
       bank_wr_ready <= 1'b0;
       rd_valid <= 1'b0;
-      rd_data <= 64'd0;
     end else begin
       seg_ready <= lane_seg_ready;
       wr_valid <= lane_wr_valid;
       lane_overflow <= lane_overflow_out;
       bank_wr_ready <= buffer_pop;
       rd_valid <= read_valid_q;
-      rd_data <= read_data_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    lane_busy <= lane_busy_out;
+  end
+
+  // The wide output registers load through clock gates as well: the write
+  // word with its valid, and the read data with its valid and once more
+  // after it, so that rd_data returns to 0.
+  logic wr_port_clk;
+  logic rd_port_clk;
+
+  osd_clock_gate u_wr_port_gate (
+    .clk        (clk),
+    .enable     (lane_wr_valid || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk  (wr_port_clk)
+  );
+
+  osd_clock_gate u_rd_port_gate (
+    .clk        (clk),
+    .enable     (read_valid_q || rd_valid || !rst_n_q),
+    .test_enable(scan_en),
+    .gated_clk  (rd_port_clk)
+  );
+
+  always_ff @(posedge wr_port_clk) begin
     wr_addr <= lane_wr_addr;
     wr_data <= lane_wr_data;
-    lane_busy <= lane_busy_out;
+  end
+
+  always_ff @(posedge rd_port_clk) begin
+    if (!rst_n_q)
+      rd_data <= 64'd0;
+    else
+      rd_data <= read_data_q;
   end
 
 endmodule
