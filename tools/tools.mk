@@ -30,3 +30,8 @@ prove = python3 tools/equiv.py --top $(1) --reference $(2) --netlist $(3) \
 
 # Layout: the stock flow runs each step in the router's shell
 FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL)
+
+# Simulation: the project's own checks fill in {files}, {top} and the dump fields
+SIMULATE = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -f {files} --top {top}
+SIMULATE_NETLIST = $(SIMULATE) -nospecify
+SIMULATE_DUMP = --activity {activity} --activity-scope {scope} -timeout {stop_ps}
