@@ -29,7 +29,10 @@ prove = python3 tools/equiv.py --top $(1) --reference $(2) --netlist $(3) \
   --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"
 
 # Layout: the stock flow runs each step in the router's shell
-FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL)
+# laypnr's tree builder spends skew on slack unless -max_skew bounds it.
+# Sign-off wants the port registers within 30 ps of the mean arrival.
+FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL) \
+  CTS_ARGS='-sink_clustering_enable -repair_clock_nets -max_skew 30'
 
 # Simulation: the project's own checks fill in {files}, {top} and the dump fields
 SIMULATE = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -f {files} --top {top}
