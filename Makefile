@@ -17,7 +17,7 @@ TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/
 
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
-  check-floorplan pictures equiv-slice ci-flow
+  check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -42,6 +42,9 @@ FLOORPLAN_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapce
   2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc
 PLACE_STEPS := 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized \
   3_5_place_dp 3_place 3_place.sdc
+CTS_STEPS := 4_1_cts 4_cts
+ROUTE_STEPS := 5_1_grt 5_2_route 5_3_fillcell 5_route 5_route.sdc
+FINAL_STEPS := 6_1_fill 6_1_fill.sdc 6_final.sdc 6_report gds
 
 # Save a stage's database as DEF (and netlist). $(call export_def,odb,def[,netlist])
 export_def = EXPORT_ODB=$(1) EXPORT_DEF=$(2) $(if $(3),EXPORT_NETLIST=$(3)) \
@@ -51,6 +54,14 @@ export_def = EXPORT_ODB=$(1) EXPORT_DEF=$(2) $(if $(3),EXPORT_NETLIST=$(3)) \
 report = REPORT_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(4)" REPORT_ODB=$(2) \
   REPORT_SDC=constraints/$(1).sdc REPORT_RC=$(KIT_DIR)/setRC.tcl REPORT_DIR=$(3) \
   $(PNR_TOOL) -exit flow/report_timing.tcl > $(3).log 2>&1
+
+# Timing at SS and FF of a stage after the clock tree, with the figures of its
+# logs. $(call stage_report,level,odb,folder,parasitics,logs)
+stage_report = STAGE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
+  STAGE_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" STAGE_ODB=$(2) STAGE_SDC=constraints/$(1).sdc \
+  STAGE_RC=$(KIT_DIR)/setRC.tcl STAGE_RCX=$(KIT_DIR)/rcx_patterns.rules STAGE_PARASITICS=$(4) \
+  STAGE_LOGS="$(5)" STAGE_DIR=$(3) STAGE_THREADS=$(THREADS) $(PNR_TOOL) -exit flow/report_stage.tcl > $(3).log 2>&1 \
+  || { tail -20 $(3).log; exit 1; }
 
 # Constraints, placement, macros and supplies of a saved stage.
 # $(call check,level,odb[,block views])
@@ -65,6 +76,7 @@ SLICE := $(BUILD)/osd_slice
 SLICE_RESULTS := $(call RESULTS,osd_slice)
 SLICE_FLOW := flow/kit.mk flow/osd_slice/config.mk tools/tools.mk
 SLICE_VIEW := $(SLICE)/abstract
+SLICE_LOGS := $(SLICE)/orfs/logs/asap7/osd_slice/base
 
 synth-slice:
 	@mkdir -p $(SLICE)/synth $(SLICE)/logs
@@ -96,17 +108,66 @@ place-slice: synth-slice
 check-slice: place-slice
 	@$(call check,osd_slice,$(SLICE_RESULTS)/3_place.odb)
 
-abstract-slice: place-slice
+# Clock tree, memories on it, port budgets, repair at both corners
+cts-slice: place-slice
+	$(call stage,slice-cts,$(BUILD)/stamps/slice-place, \
+	  $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc, \
+	  $(call flow,osd_slice,cts,$(CTS_STEPS)))
+	$(call stage,slice-cts-report,$(BUILD)/stamps/slice-cts flow/report_stage.tcl, \
+	  $(SLICE)/reports/cts/summary.txt, \
+	  $(call stage_report,osd_slice,$(SLICE_RESULTS)/4_cts.odb,$(SLICE)/reports/cts,placement))
+	@cat $(SLICE)/reports/cts/summary.txt
+
+# Global route with repair, detailed route, antennas, filler cells
+route-slice: cts-slice
+	$(call stage,slice-route,$(BUILD)/stamps/slice-cts, \
+	  $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_route.sdc, \
+	  $(call flow,osd_slice,route,$(ROUTE_STEPS)))
+	$(call stage,slice-route-report,$(BUILD)/stamps/slice-route flow/report_stage.tcl, \
+	  $(SLICE)/reports/route/summary.txt, \
+	  $(call stage_report,osd_slice,$(SLICE_RESULTS)/5_route.odb,$(SLICE)/reports/route,extracted,$(SLICE_LOGS)/5_1_grt.log $(SLICE_LOGS)/5_2_route.log))
+	@cat $(SLICE)/reports/route/summary.txt
+
+# Final database, its DEF and netlist, the GDS and a picture
+final-slice: route-slice
+	$(call stage,slice-final,$(BUILD)/stamps/slice-route, \
+	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds, \
+	  $(call flow,osd_slice,final,$(FINAL_STEPS)))
+	$(call stage,slice-final-report,$(BUILD)/stamps/slice-final flow/report_stage.tcl flow/picture.tcl, \
+	  $(SLICE)/reports/final/summary.txt $(SLICE)/routed.png, \
+	  $(call stage_report,osd_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE)/reports/final,extracted,$(SLICE_LOGS)/5_1_grt.log $(SLICE_LOGS)/5_2_route.log); \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(SLICE_RESULTS)/6_final.def \
+	    PICTURE_PNG=$(abspath $(SLICE))/routed.png PICTURE_RESOLUTION=0.1 \
+	    openroad -exit flow/picture.tcl > $(SLICE)/logs/picture_routed.log 2>&1)
+	@cat $(SLICE)/reports/final/summary.txt
+
+# LEF and timing views of the slice, each corner in a session of its own.
+# They come from the final database, with its tree and extracted wires, so
+# that the top sees the slice's insertion delay. SLICE_ABSTRACT_SOURCE=placed
+# takes the placed slice instead, for a quick start of the top.
+SLICE_ABSTRACT_SOURCE ?= routed
+ifeq ($(SLICE_ABSTRACT_SOURCE),routed)
+SLICE_ABSTRACT_STAGE := final-slice
+SLICE_ABSTRACT_INPUTS := $(BUILD)/stamps/slice-final
+SLICE_ABSTRACT_ODB := $(SLICE_RESULTS)/6_final.odb
+else
+SLICE_ABSTRACT_STAGE := place-slice
+SLICE_ABSTRACT_INPUTS := $(BUILD)/stamps/slice-place
+SLICE_ABSTRACT_ODB := $(SLICE_RESULTS)/3_place.odb
+endif
+
+abstract-slice: $(SLICE_ABSTRACT_STAGE)
 	@mkdir -p $(SLICE_VIEW)
-	$(call stage,slice-abstract,$(BUILD)/stamps/slice-place flow/abstract.tcl, \
+	$(call stage,slice-abstract,$(SLICE_ABSTRACT_INPUTS) flow/abstract.tcl, \
 	  $(SLICE_VIEW)/osd_slice.lef $(SLICE_VIEW)/osd_slice_slow.lib $(SLICE_VIEW)/osd_slice_fast.lib \
 	  $(SLICE_VIEW)/osd_slice_typical.lib, \
 	  for corner in slow fast typical; do \
 	    libs="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"; \
 	    test $$corner = fast && libs="$(FAST_CELL_LIBS) $(MEMORY_LIBS)"; \
 	    test $$corner = typical && libs="$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)"; \
-	    SDC_VIEW=1 ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$(SLICE_RESULTS)/3_place.odb \
+	    SDC_VIEW=1 ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$(SLICE_ABSTRACT_ODB) \
 	    ABSTRACT_SDC=constraints/osd_slice.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl \
+	    ABSTRACT_RCX=$(KIT_DIR)/rcx_patterns.rules ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) \
 	    ABSTRACT_NAME=osd_slice ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(SLICE_VIEW) \
 	    $(PNR_TOOL) -exit flow/abstract.tcl > $(SLICE)/logs/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(SLICE)/logs/abstract_$$corner.log; exit 1; }; \
@@ -120,6 +181,16 @@ equiv-slice: place-slice
 	  $(call reference,osd_slice,$(SLICE_RTL),$(SLICE)/synth/reference.v) \
 	    > $(SLICE)/logs/reference.log 2>&1 || { tail $(SLICE)/logs/reference.log; exit 1; }; \
 	  $(call prove,osd_slice,$(SLICE)/synth/reference.v,$(SLICE)/placed.v,$(SLICE)/synth/stages,$(SLICE)/equiv))
+
+# Equivalence of the final netlist (tree, memory clock buffers, hold buffers
+# and the repairs after the tree) and the RTL
+equiv-final-slice: final-slice
+	@mkdir -p $(SLICE)/equiv_final
+	$(call stage,slice-equiv-final,$(BUILD)/stamps/slice-final $(SLICE_RTL) tools/equiv.py, \
+	  $(SLICE)/equiv_final/report.json, \
+	  $(call reference,osd_slice,$(SLICE_RTL),$(SLICE)/synth/reference.v) \
+	    > $(SLICE)/logs/reference.log 2>&1 || { tail $(SLICE)/logs/reference.log; exit 1; }; \
+	  $(call prove,osd_slice,$(SLICE)/synth/reference.v,$(SLICE_RESULTS)/6_final.v,$(SLICE)/synth/stages,$(SLICE)/equiv_final))
 
 # gazipur_osd ----------------------------------------------------------------
 

@@ -212,6 +212,36 @@ that changed something are in the files named.
      - not routed
      - 10,347.9
      - 83.0%
+   * - CI run from a clean clone at ``feb1681`` (read data kept through reset)
+     - top
+     - placed
+     - -10.0
+     - -10.0
+     - 13.8
+     - 0.0989
+     - not routed
+     - 10,345.1
+     - 83.0%
+   * - CI run from a clean clone at ``e4616b7`` (slice port registers gated)
+     - slice
+     - placed
+     - 37.6
+     - 0.0
+     - -9.3
+     - 0.0997
+     - not routed
+     - 5,114.8
+     - 55.7%
+   * - CI run from a clean clone at ``e4616b7``
+     - top
+     - placed
+     - 20.0
+     - 0.0
+     - 13.8
+     - 0.0997
+     - not routed
+     - 10,338.2
+     - 83.0%
 
 Slice after the clock tree
 --------------------------
@@ -362,13 +392,51 @@ pins.
      - 4,581
      - 17.9
      - 327.7
-   * - CI run from a clean clone at ``feb1681`` (read data kept through reset)
-     - top
-     - placed
-     - -10.0
-     - -10.0
-     - 13.8
-     - 0.0989
-     - not routed
-     - 10,345.1
-     - 83.0%
+   * - slice port registers gated (RTL ``cb9f9f9``)
+     - tree
+     - 5.3
+     - 0.0
+     - 10.0
+     -
+     -
+     - 35,158
+     - 5,490.7
+     - 3,723
+     - 13.5
+     - 316.7
+   * - the same
+     - routed
+     - 14.1
+     - 0.0
+     - 8.5
+     - 65
+     - 0
+     - 36,151
+     - 5,591.1
+     - 4,547
+     - 22.6
+     - 305.2
+   * - scan outputs behind buffers (``slice-routed-signoff.rst``)
+     - tree
+     - 12.5
+     - 0.0
+     - 10.0
+     -
+     -
+     - 35,162
+     - 5,490.0
+     - 3,717
+     - 13.5
+     - 316.7
+   * - the same
+     - routed
+     - 12.4
+     - 0.0
+     - 8.6
+     - 67
+     - 0
+     - 36,080
+     - 5,582.4
+     - 4,570
+     - 23.3
+     - 303.2

@@ -21,7 +21,9 @@ STEPS = [
     ("osd_slice through placement, layout checks, equivalence", f"make ci-flow THREADS={THREADS}"),
     ("early sign-off osd_slice",
      f"signoff run signoff/osd_slice.toml --early build/osd_slice/placed.def -j {THREADS} --out build/signoff/ci_slice_early"),
-    ("gazipur_osd through placement", f"make abstract-slice place-top check-top THREADS={THREADS}"),
+    # the top is placed on the placed slice's views, which need no routing of the slice
+    ("gazipur_osd through placement",
+     f"make abstract-slice place-top check-top SLICE_ABSTRACT_SOURCE=placed THREADS={THREADS}"),
     ("floorplan and scan check, with a moved pin caught", "make check-floorplan"),
     ("early sign-off gazipur_osd",
      f"signoff run signoff/gazipur_osd.toml --early build/gazipur_osd/placed.def -j {THREADS} --out build/signoff/ci_top_early"),

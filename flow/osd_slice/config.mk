@@ -43,6 +43,17 @@ export SCAN_HEADS = scan_in[0] scan_in[1]
 export SCAN_TAILS = scan_out[0] scan_out[1]
 export SCAN_CLOCK = clk
 
+# Clock tree
+# The tree is built without the memories; after_tree.tcl hangs them on it,
+# reads the constraints again for the port budgets and repairs both corners.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/osd_slice/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/osd_slice/after_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/osd_slice.sdc
+
+# Repair at both corners
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers: the slice keeps to M1-M6 and leaves M7 to the top
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

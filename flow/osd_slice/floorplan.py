@@ -26,6 +26,11 @@ MEMORY_AREA = 8 * BANK[0] * BANK[1] + 2 * EDGES[0] * EDGES[1] + 2 * ACCUMULATOR[
 PORT_STRIP = 10.8
 BANK_CHANNEL = 14.04
 BANK_GAP = 2.16
+# Stacked banks stand two M4 pitches apart. Their M4 obstructions count as
+# wide metal, which asks 72 nm to any other shape: abutted, the upper bank's
+# first pin (48 nm above its edge) broke it, and one pitch apart the two
+# obstructions did.
+BANK_STACK_GAP = 0.096
 LANE_CHANNEL = 14.04
 HALO = 1.08
 
@@ -62,7 +67,8 @@ def plan(cell_area):
 
     # Bank block at the spine edge: two facing pairs, pins into the channels
     banks = []
-    bank_y = round(core[1] + floor_to((core_h - 2 * BANK[1]) / 2, ROW_Y), 4)
+    bank_pitch = BANK[1] + BANK_STACK_GAP
+    bank_y = round(core[1] + floor_to((core_h - BANK[1] - bank_pitch) / 2, ROW_Y), 4)
     right = core[2] - PORT_STRIP
     columns = []
     for pair in range(2):
@@ -73,7 +79,7 @@ def plan(cell_area):
         right = west_column - BANK_GAP
     for x, orient in columns:
         for row in range(2):
-            banks.append([x, round(bank_y + row * BANK[1], 4), orient])
+            banks.append([x, round(bank_y + row * bank_pitch, 4), orient])
     bank_block = (columns[-1][0], core[2] - PORT_STRIP)
 
     # Lane memories at the far edge, pins toward the engines
@@ -88,7 +94,7 @@ def plan(cell_area):
         west_of_gap = columns[index][0]
         east_of_next = columns[index + 1][0] + BANK[0]
         blockages.append([round(east_of_next, 4), round(bank_y, 4), round(west_of_gap, 4),
-                          round(bank_y + 2 * BANK[1], 4)])
+                          round(bank_y + BANK[1] + bank_pitch, 4)])
 
     utilization = (cell_area + MEMORY_AREA) / (core_w * core_h)
     return {
