@@ -3,7 +3,8 @@ design = "designs/osd_slice.json"
 
 [files]
 synth = "build/osd_slice/synth/osd_slice.v"
-def = "build/osd_slice/placed.def"
+def = "build/osd_slice/orfs/results/asap7/osd_slice/base/6_final.def"
+gds = "build/osd_slice/orfs/results/asap7/osd_slice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
