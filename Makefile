@@ -268,6 +268,8 @@ doc-pictures: pictures
 	@mkdir -p doc/pictures
 	convert $(SLICE)/placed.png -resize 640x -colors 64 -strip doc/pictures/osd_slice_placed.png
 	convert $(TOP)/placed.png -resize 480x -colors 64 -strip doc/pictures/gazipur_osd_placed.png
+	if test -e $(SLICE)/routed.png; then \
+	  convert $(SLICE)/routed.png -resize 640x -colors 64 -strip doc/pictures/osd_slice_routed.png; fi
 	@ls -l doc/pictures
 
 # CI: osd_slice from the RTL through placement, its checks and its proof
