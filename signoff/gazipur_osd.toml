@@ -76,3 +76,8 @@ load_ff = 5.0
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are 32-bit words, so the byte offset is ignored, and no register holds more than 30 bits"

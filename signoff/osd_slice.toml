@@ -57,3 +57,8 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
+
+[[allow]]
+what = "unread_input"
+names = ["seg_data[0]", "seg_data[1]", "seg_data[2]"]
+reason = "bits 2 to 0 of a segment are reserved, and the lane ignores them"
