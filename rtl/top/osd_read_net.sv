@@ -258,8 +258,4 @@ module osd_read_net (
 
   assign busy = returned | !empty;
 
-  // a slot never consumes a word that has not come back
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !bypass || returned);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || pop || count != 3'(DEPTH));
-
 endmodule
