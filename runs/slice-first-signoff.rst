@@ -50,3 +50,13 @@ Causes and fixes:
 
 Memory figures rest on typical-only Liberty and on the memories' stated
 power, so slack on paths through them, power and drop are estimates.
+
+The second whole run (``--record``, on the same layout with the fixes of
+``5cd5735``) passed structure and gatesim, and every other check but
+mutants, which caught 25 of 30 (83.3%)::
+
+  SIGNOFF FAIL osd_slice (not signed off): 26 passed; failed: mutants
+
+It wrote ``runs/signoff.csv``. The slice's design description now runs all
+of the top's testbench runs, not the workload alone; the mutants have not
+been drawn again with them.
