@@ -43,17 +43,22 @@ module osd_compositor (
   logic up_move;
   logic flow;
 
-  // The busy flag runs on the free clock and lags the pipeline by a clock.
-  // That costs one edge when work starts without vin_valid, never a beat.
+  // The main clock runs a clock after anything is busy. Its gate sits at the
+  // root of the compositor's tree, so its enable comes from a flop, never from
+  // a port. The input buffer therefore runs on the free clock, and pops only
+  // on edges that the main clock passes. A burst after idle costs one edge.
   logic busy_flag;
+  logic main_enable;
 
   always_ff @(posedge clk) begin
     busy_flag <= busy | !rst_n;
   end
 
+  assign main_enable = busy_flag | !rst_n;
+
   osd_clock_gate u_gate_main (
     .clk        (clk),
-    .enable     (vin_valid | busy_flag | !rst_n),
+    .enable     (main_enable),
     .test_enable(scan_en),
     .gated_clk  (main_clk)
   );
@@ -83,7 +88,7 @@ module osd_compositor (
   logic         take;
 
   osd_video_in u_video_in (
-    .clk       (main_clk),
+    .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .vin_valid (vin_valid),
@@ -92,7 +97,7 @@ module osd_compositor (
     .vin_tag   (vin_tag),
     .vin_sof   (vin_sof),
     .vin_eol   (vin_eol),
-    .pop       (up_move & take),
+    .pop       (up_move & take & main_enable),
     .head_valid(head_valid),
     .head_data (head_data),
     .head_tag  (head_tag),
