@@ -16,7 +16,7 @@ TOP_NETLIST := $(BUILD)/gazipur_osd/$(NETLIST_STAGE).v
 SLICE_NETLIST := $(BUILD)/osd_slice/$(NETLIST_STAGE).v
 
 .PHONY: checks check-reset check-reset-netlist check-read-latency check-read-latency-netlist \
-  check-slvt power-activity check-power-ratio checks-bad
+  check-slvt check-scan-shift power-activity check-power-ratio checks-bad
 
 checks: check-reset check-read-latency check-slvt
 
@@ -39,6 +39,12 @@ check-read-latency-netlist:
 	$(PENDING) --key read_latency_netlist -- python3 scripts/check_read_latency.py \
 	  --simulator '$(SIMULATE_NETLIST)' --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	  --work $(CHECKS)/read_latency_$(NETLIST_STAGE)
+
+# Every scan chain traced from scan_out to scan_in and flushed from X
+check-scan-shift:
+	$(PENDING) --key scan_shift -- python3 scripts/check_scan_shift.py \
+	  --simulator '$(SIMULATE_NETLIST)' --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
+	  --work $(CHECKS)/scan_shift_$(NETLIST_STAGE)
 
 # SLVT cells of each level
 check-slvt:
@@ -74,6 +80,10 @@ checks-bad:
 	python3 scripts/check_read_latency.py --simulator '$(SIMULATE)' \
 	  --patch $(CASES)/read_latency_extra_stage.patch --work $(CHECKS)/bad_read_latency; test $$? -eq 1
 	python3 scripts/check_slvt.py osd_slice=$(CASES)/slvt_heavy.v; test $$? -eq 1
+	mkdir -p $(CHECKS)/scan_shift_bad
+	python3 tests/fixtures/swap_scan_inputs.py $(TOP_NETLIST) $(CHECKS)/scan_shift_bad/gazipur_osd.v
+	python3 scripts/check_scan_shift.py --simulator '$(SIMULATE_NETLIST)' --netlist $(CHECKS)/scan_shift_bad/gazipur_osd.v \
+	  --slice-netlist $(SLICE_NETLIST) --work $(CHECKS)/scan_shift_bad; test $$? -eq 1
 	cp $(CASES)/pending_sample.txt $(CHECKS)/pending_sample
 	$(PENDING) --key slvt_share --pending $(CHECKS)/pending_sample -- \
 	  python3 scripts/check_slvt.py osd_slice=$(CASES)/slvt_heavy.v; test $$? -eq 1
