@@ -17,7 +17,8 @@ TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/
 
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
-  check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice
+  check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice \
+  cts-top grt-top route-top final-top final-views power-sources abstract-top handoff flat-timing flat-timing-bad
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -56,9 +57,10 @@ report = REPORT_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(4)" REPORT_ODB=$(2) \
   $(PNR_TOOL) -exit flow/report_timing.tcl > $(3).log 2>&1
 
 # Timing at SS and FF of a stage after the clock tree, with the figures of its
-# logs. $(call stage_report,level,odb,folder,parasitics,logs)
-stage_report = STAGE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
-  STAGE_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" STAGE_ODB=$(2) STAGE_SDC=constraints/$(1).sdc \
+# logs. $(call stage_report,level,odb,folder,parasitics,logs[,slow views,fast views,block clock pins])
+stage_report = STAGE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(6)" \
+  STAGE_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(7)" $(if $(8),STAGE_BLOCK_CLOCKS="$(8)") \
+  STAGE_ODB=$(2) STAGE_SDC=constraints/$(1).sdc \
   STAGE_RC=$(KIT_DIR)/setRC.tcl STAGE_RCX=$(KIT_DIR)/rcx_patterns.rules STAGE_PARASITICS=$(4) \
   STAGE_LOGS="$(5)" STAGE_DIR=$(3) STAGE_THREADS=$(THREADS) $(PNR_TOOL) -exit flow/report_stage.tcl > $(3).log 2>&1 \
   || { tail -20 $(3).log; exit 1; }
@@ -212,13 +214,15 @@ place-top: synth-top abstract-slice
 	python3 flow/gazipur_osd/floorplan.py --slice-lef $(SLICE_VIEW)/osd_slice.lef \
 	  --cells $(TOP)/synth/cells.txt --out $(TOP)/floorplan
 	$(call stage,top-floorplan,$(BUILD)/stamps/top-synth $(BUILD)/stamps/slice-abstract $(TOP)/floorplan \
-	  $(TOP_FLOW) constraints/gazipur_osd.sdc flow/gazipur_osd flow/scan_swap.tcl flow/dont_use.tcl, \
+	  $(TOP_FLOW) constraints/gazipur_osd.sdc $(addprefix flow/gazipur_osd/,floorplan.py floorplan.tcl \
+	  slices.tcl regions.tcl pdn.tcl pins.tcl) flow/scan_swap.tcl flow/dont_use.tcl flow/export.tcl, \
 	  $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def, \
 	  cp $(TOP)/synth/gazipur_osd.v $(TOP_RESULTS)/1_2_yosys.v; \
 	  cp constraints/gazipur_osd.sdc $(TOP_RESULTS)/1_2_yosys.sdc; \
 	  $(call flow,gazipur_osd,floorplan,$(FLOORPLAN_STEPS)); \
 	  $(call export_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP)/floorplan.def))
-	$(call stage,top-place,$(BUILD)/stamps/top-floorplan flow/scan_stitch.tcl, \
+	$(call stage,top-place,$(BUILD)/stamps/top-floorplan flow/scan_stitch.tcl \
+	  flow/gazipur_osd/after_global_place.tcl flow/gazipur_osd/lockup.tcl, \
 	  $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def, \
 	  $(call flow,gazipur_osd,place,$(PLACE_STEPS)); \
 	  $(call export_def,$(TOP_RESULTS)/3_place.odb,$(TOP)/placed.def,$(TOP)/placed.v))
@@ -227,8 +231,140 @@ place-top: synth-top abstract-slice
 	  mkdir -p $(TOP)/reports; $(call report,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(TOP)/reports/placed,$(SLICE_VIEW)/osd_slice_slow.lib))
 	@cat $(TOP)/reports/placed/summary.txt
 
+# Clock tree balanced to the slices' insertion delay, port budgets, repair
+TOP_LOGS := $(TOP)/orfs/logs/asap7/gazipur_osd/base
+cts-top: place-top
+	$(call stage,top-cts,$(BUILD)/stamps/top-place flow/gazipur_osd/clock_tree.tcl \
+	  flow/gazipur_osd/after_tree.tcl flow/port_buffers.tcl, \
+	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc, \
+	  $(call flow,gazipur_osd,cts,$(CTS_STEPS)))
+	$(call stage,top-cts-report,$(BUILD)/stamps/top-cts flow/report_stage.tcl, \
+	  $(TOP)/reports/cts/summary.txt, \
+	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/4_cts.odb,$(TOP)/reports/cts,placement,,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	@cat $(TOP)/reports/cts/summary.txt
+
+# Global route with repair, judged before the detailed route
+grt-top: cts-top
+	$(call stage,top-grt,$(BUILD)/stamps/top-cts, \
+	  $(TOP_RESULTS)/5_1_grt.odb, \
+	  $(call flow,gazipur_osd,grt,5_1_grt))
+	$(call stage,top-grt-report,$(BUILD)/stamps/top-grt flow/report_stage.tcl, \
+	  $(TOP)/reports/grt/summary.txt, \
+	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_1_grt.odb,$(TOP)/reports/grt,global_routing,$(TOP_LOGS)/5_1_grt.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	@cat $(TOP)/reports/grt/summary.txt
+
+# Detailed route to M7, antennas, filler cells
+route-top: grt-top
+	$(call stage,top-route,$(BUILD)/stamps/top-grt, \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc, \
+	  $(call flow,gazipur_osd,route,$(filter-out 5_1_grt,$(ROUTE_STEPS))))
+	$(call stage,top-route-report,$(BUILD)/stamps/top-route flow/report_stage.tcl, \
+	  $(TOP)/reports/route/summary.txt, \
+	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_route.odb,$(TOP)/reports/route,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	@cat $(TOP)/reports/route/summary.txt
+
+# Final database, DEF, netlist, and the GDS with the slices' layout merged in
+final-top: route-top final-slice
+	$(call stage,top-final,$(BUILD)/stamps/top-route $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl, \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds, \
+	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)))
+	$(call stage,top-final-report,$(BUILD)/stamps/top-final flow/report_stage.tcl flow/picture.tcl, \
+	  $(TOP)/reports/final/summary.txt $(TOP)/routed.png, \
+	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/6_final.odb,$(TOP)/reports/final,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk); \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEW)/osd_slice.lef" \
+	    PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(TOP))/routed.png \
+	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
+	@cat $(TOP)/reports/final/summary.txt
+
+# Final netlists and DEFs of both levels where the project's checks look for
+# them (NETLIST_STAGE=final in scripts/checks.mk)
+final-views: final-top
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE)/final.v
+	cp $(SLICE_RESULTS)/6_final.def $(SLICE)/final.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP)/final.v
+	cp $(TOP_RESULTS)/6_final.def $(TOP)/final.def
+
+# LEF and timing views of the top, each corner in a session of its own, from
+# the final database with the slices' views of the same corner
+TOP_VIEW := $(TOP)/abstract
+abstract-top: final-top
+	@mkdir -p $(TOP_VIEW)
+	$(call stage,top-abstract,$(BUILD)/stamps/top-final $(BUILD)/stamps/slice-abstract flow/abstract.tcl, \
+	  $(TOP_VIEW)/gazipur_osd.lef $(TOP_VIEW)/gazipur_osd_slow.lib $(TOP_VIEW)/gazipur_osd_fast.lib \
+	  $(TOP_VIEW)/gazipur_osd_typical.lib, \
+	  for corner in slow fast typical; do \
+	    libs="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib"; \
+	    test $$corner = fast && libs="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib"; \
+	    test $$corner = typical && libs="$(TYPICAL_CELL_LIBS) $(SLICE_VIEW)/osd_slice_typical.lib"; \
+	    SDC_VIEW=1 ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$(TOP_RESULTS)/6_final.odb \
+	    ABSTRACT_SDC=constraints/gazipur_osd.sdc ABSTRACT_RC=$(KIT_DIR)/setRC.tcl \
+	    ABSTRACT_RCX=$(KIT_DIR)/rcx_patterns.rules ABSTRACT_SOURCE=routed \
+	    ABSTRACT_NAME=gazipur_osd ABSTRACT_CORNER=$$corner ABSTRACT_DIR=$(TOP_VIEW) \
+	    $(PNR_TOOL) -exit flow/abstract.tcl > $(TOP)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
+	  done)
+
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF, SDC
+HANDOFF := $(BUILD)/handoff
+handoff: abstract-top
+	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gazipur_osd.gds
+	cp $(TOP_VIEW)/gazipur_osd.lef $(TOP_VIEW)/gazipur_osd_*.lib $(HANDOFF)/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gazipur_osd.v
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/osd_slice.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gazipur_osd.spef
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/osd_slice.spef
+	HANDOFF_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
+	  HANDOFF_SDC=constraints/gazipur_osd.sdc HANDOFF_NAME=gazipur_osd HANDOFF_DIR=$(HANDOFF) \
+	  $(PNR_TOOL) -exit flow/handoff_sdc.tcl > $(TOP)/logs/handoff_sdc.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/handoff_sdc.log; exit 1; }
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@ls -l $(HANDOFF)
+
+# Feed points of the top's drop analysis at the assumed bumps. The M9 straps
+# are the same from the floorplan on; the file is committed.
+power-sources: place-top
+	python3 scripts/bump_sources.py --def $(TOP)/floorplan.def --out signoff/gazipur_osd.power.toml
+
 check-top: place-top
 	@$(call check,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW)/osd_slice_slow.lib)
+
+# Flat timing of both levels' final netlists with their extracted parasitics,
+# each slice instance with its own copy of the slice's SPEF. Four sessions
+# (two modes, two corners) run at once, one thread each.
+FLAT := $(BUILD)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+SLICE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_slice_$(index))
+flat_timing = python3 scripts/check_flat_timing.py --tool $(PNR_TOOL) --top gazipur_osd \
+  --netlist $(FLAT_TOP_NETLIST) --netlist $(SLICE_RESULTS)/6_final.v --top-spef $(FLAT_TOP_SPEF) \
+  $(foreach instance,$(1),--block-spef $(instance)=$(SLICE_RESULTS)/6_final.spef) \
+  --slow-libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" --fast-libs "$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+  --typical-cells "$(MEMORIES)" --jobs 4 --threads 1
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	python3 scripts/pending.py --key flat_timing -- $(call flat_timing,$(SLICE_INSTANCES)) \
+	  --sdc constraints/gazipur_osd.sdc --work $(FLAT)
+
+# The flat check must fail without the SPEF of u_slice_5, and with core_clk
+# at 600 ps. The SDC has no variable for the period, so a wrapper in the work
+# folder reads it and then makes core_clk anew. Neither run touches
+# signoff/pending.
+flat-timing-bad:
+	@mkdir -p $(FLAT)/bad
+	$(call flat_timing,$(filter-out u_slice_5,$(SLICE_INSTANCES))) --sdc constraints/gazipur_osd.sdc \
+	  --modes func --corners slow --work $(FLAT)/bad/no_spef > $(FLAT)/bad/no_spef.log; status=$$?; \
+	  cat $(FLAT)/bad/no_spef.log; test $$status -eq 1 && grep -q '^check_flat_timing: u_slice_5 has no SPEF' \
+	  $(FLAT)/bad/no_spef.log && grep -q '^check_flat_timing: [0-9]* loaded nets have no parasitics' \
+	  $(FLAT)/bad/no_spef.log
+	printf 'source constraints/gazipur_osd.sdc\ncreate_clock -name core_clk -period 600.0 [get_ports clk]\n' \
+	  > $(FLAT)/bad/fast_clock.sdc
+	$(call flat_timing,$(SLICE_INSTANCES)) --sdc $(FLAT)/bad/fast_clock.sdc --modes func --corners slow \
+	  --work $(FLAT)/bad/fast_clock > $(FLAT)/bad/fast_clock.log; status=$$?; \
+	  cat $(FLAT)/bad/fast_clock.log; test $$status -eq 1 && grep -q 'core_clk=600.0' $(FLAT)/bad/fast_clock.log \
+	  && grep -q '^check_flat_timing: setup WNS -' $(FLAT)/bad/fast_clock.log
+	@echo "flat-timing-bad: the missing SPEF and the faster clock were caught"
 
 # Checks and pictures --------------------------------------------------------
 

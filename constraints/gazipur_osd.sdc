@@ -44,7 +44,11 @@ if {$mode eq "shift"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing view is written without drivers (SDC_VIEW = 1), because
+# the model would count them into every arc.
+if {![info exists ::env(SDC_VIEW)] || $::env(SDC_VIEW) ne "1"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2.0 [get_ports vin_ready]
 set_load 5.0 [get_ports {vout_valid vout_data* vout_sof vout_eol}]
 set_load 10.0 [get_ports seg_tready]
@@ -118,6 +122,9 @@ if {$mode ne "shift" && !$signoff_run} {
   set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in*}]
   set_multicycle_path -setup 4 -to [get_ports scan_out*]
   set_multicycle_path -hold 3 -to [get_ports scan_out*]
+  # The bound between the clocks below would override the multicycle for
+  # scan_en at the APB registers.
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk] [expr {4 * $core_period}]
 }
 
 # Resets

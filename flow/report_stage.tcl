@@ -72,6 +72,11 @@ proc negative_total {kind corner} {
 # count them; memories and the clock gates apart
 set arrivals [::clock_arrival::sinks core_clk]
 set memory_pins [get_pins -quiet {*u_macro/clk *u_macro/wclk *u_macro/rclk}]
+# Clock pins of hardened blocks (STAGE_BLOCK_CLOCKS, at the top)
+set block_pins {}
+if {[info exists ::env(STAGE_BLOCK_CLOCKS)]} {
+  set block_pins [get_pins $::env(STAGE_BLOCK_CLOCKS)]
+}
 
 # Cells
 set block [ord::get_db_block]
@@ -135,7 +140,7 @@ puts $summary "setup_tns_slow_ps [negative_total max slow]"
 puts $summary "setup_wns_fast_ps [slack max fast]"
 puts $summary "hold_wns_fast_ps [slack min fast]"
 puts $summary "hold_wns_slow_ps [slack min slow]"
-set memory_names [lmap pin $memory_pins {get_full_name $pin}]
+set memory_names [lmap pin [concat $memory_pins $block_pins] {get_full_name $pin}]
 foreach corner {slow fast} {
   set registers {}
   dict for {pin time} [dict get $arrivals $corner] {
@@ -160,6 +165,41 @@ foreach corner {slow fast} {
     puts $summary [format "memory_clock_%s_ps %.1f to %.1f" $corner \
       [tcl::mathfunc::min {*}$memory_times] [tcl::mathfunc::max {*}$memory_times]]
   }
+  set block_times {}
+  foreach pin $block_pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {[regexp {\(core_clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      lappend block_times [expr {($early + $late) / 2}]
+    }
+  }
+  if {[llength $block_pins]} {
+    if {[llength $block_times] != [llength $block_pins]} {
+      error "report: [llength $block_pins] block clock pins, [llength $block_times] arrivals read"
+    }
+    puts $summary [format "block_clock_pin_%s_ps %.1f to %.1f" $corner \
+      [tcl::mathfunc::min {*}$block_times] [tcl::mathfunc::max {*}$block_times]]
+  }
+}
+# Worst slack at each block's data pins, into them and out of them
+set blocks {}
+foreach pin $block_pins {
+  lappend blocks [get_full_name [get_cells -of_objects $pin]]
+}
+foreach name [lsort -dictionary $blocks] {
+  set figures {}
+  foreach {kind corner} {max slow min fast} {
+    foreach direction {in out} {
+      set pins [get_pins -quiet $name/* -filter "direction == ${direction}put"]
+      if {$direction eq "in"} {
+        set paths [find_timing_paths -path_delay $kind -corner $corner -to $pins]
+      } else {
+        set paths [find_timing_paths -path_delay $kind -corner $corner -through $pins]
+      }
+      set worst [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      lappend figures "[expr {$kind eq "max" ? "setup" : "hold"}]_$direction $worst"
+    }
+  }
+  puts $summary "block_ports $name [join $figures {, }]"
 }
 puts $summary "cells $cells"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"

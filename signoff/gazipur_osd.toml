@@ -1,14 +1,16 @@
-include = "signoff/gazipur_osd.limits.toml"
+include = ["signoff/gazipur_osd.limits.toml", "signoff/gazipur_osd.power.toml"]
 design = "designs/gazipur_osd.json"
 patience = 3
 
 [files]
 synth = "build/gazipur_osd/synth/gazipur_osd.v"
-def = "build/gazipur_osd/placed.def"
+def = "build/gazipur_osd/orfs/results/asap7/gazipur_osd/base/6_final.def"
+gds = "build/gazipur_osd/orfs/results/asap7/gazipur_osd/base/6_final.gds"
 
 [[macro]]
 name = "osd_slice"
 lef = "build/osd_slice/abstract/osd_slice.lef"
+gds = "build/osd_slice/orfs/results/asap7/osd_slice/base/6_final.gds"
 lib = { slow = "build/osd_slice/abstract/osd_slice_slow.lib", typical = "build/osd_slice/abstract/osd_slice_typical.lib", fast = "build/osd_slice/abstract/osd_slice_fast.lib" }
 
 [[macro]]
@@ -81,3 +83,8 @@ load_ff = 10.0
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are 32-bit words, so the byte offset is ignored, and no register holds more than 30 bits"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where scan chain 15 changes from the core clock to the APB clock; it is on the scan path only"

@@ -4,6 +4,7 @@ export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
 include $(PROJECT_DIR)/flow/kit.mk
 LEVEL_BUILD ?= $(PROJECT_DIR)/build/gazipur_osd
 SLICE_VIEW ?= $(PROJECT_DIR)/build/osd_slice/abstract
+SLICE_LAYOUT ?= $(PROJECT_DIR)/build/osd_slice/orfs/results/asap7/osd_slice/base
 
 # Design and views
 export DESIGN_NAME = gazipur_osd
@@ -42,7 +43,7 @@ export IO_PLACER_V = M5 M7
 
 # Placement, with the scan chains stitched after global placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/gazipur_osd/after_global_place.tcl
 export SCAN_HEADS = u_slice_0/scan_out[0] u_slice_0/scan_out[1] \
   u_slice_1/scan_out[0] u_slice_1/scan_out[1] \
   u_slice_2/scan_out[0] u_slice_2/scan_out[1] \
@@ -54,7 +55,24 @@ export SCAN_HEADS = u_slice_0/scan_out[0] u_slice_0/scan_out[1] \
 export SCAN_TAILS = $(foreach chain,$(shell seq 0 15),scan_out[$(chain)])
 export SCAN_CLOCK = clk
 export SCAN_OTHER_TAIL = scan_out[15]
+export LOCKUPS_EXPECTED = 1
 
 # Routing layers: M7 also runs over the slices; M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The slices' clock pins are balanced by the insertion delay of their views.
+# after_tree.tcl reads the constraints again for the port budgets and repairs
+# both corners.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/gazipur_osd/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/gazipur_osd/after_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(PROJECT_DIR)/constraints/gazipur_osd.sdc
+
+# Repair at both corners
+export HOLD_SLACK_MARGIN = 5
+
+# Final: the slices' layout goes into the GDS; the mesh layers get resistance
+export ADDITIONAL_GDS = $(SLICE_LAYOUT)/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/gazipur_osd/final.tcl

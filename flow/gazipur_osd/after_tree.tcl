@@ -1,0 +1,18 @@
+# After the clock tree: port budgets against the tree, repair at both corners
+
+# The budgets count from a register near the mean arrival (-reference_pin),
+# so they follow the tree through the repairs below.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# Setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
