@@ -33,15 +33,15 @@ asks for a better test that has not been written yet.
 13    the lane's clock-gate enable ``lane_active`` held at 1 (power only)
 20    one carry-store entry stuck at 0 in the read into engine B
 32    the edge stepper writes back an edge that has just retired
-104   ``last_arrived`` kept when a label ends in the same clock as a new
-      label's last beat arrives
-107   ``label_box`` never loaded, so a label that arrives while the lane is
-      still busy with the last one starts with a stale box
+104   in the sequencer, the value after ``if (label_end)`` stuck at 0 in
+      ``last_arrived <= 1'b1`` (the check's own wording)
+107   ``label_box`` never loaded from the first beat of a label
 ====  ======================================================================
 
-Number 13 changes only power and cannot show at the ports. Numbers 104 and
-107 need a new label to reach a lane before it has finished the last one,
-which the top's dispatch never does, since it waits for ``lane_busy`` to
-fall; only a bench of the slice alone can reach them. Number 32 needs a label
-with more edges in all than the 128-entry edge list, so that edges kept past
+Number 13 changes only power and cannot show at the ports. By our reading of
+the sequencer, not tested, ``label_box`` is only used when a label's first
+beat reaches a lane that is still busy with the last label, which the top's
+dispatch avoids by waiting for ``lane_busy`` to fall, so numbers 104 and 107
+may need a bench of the slice alone. Number 32 might show with a label that
+has more edges in all than the 128-entry edge list, so that edges kept past
 their end fill it up.
