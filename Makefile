@@ -18,7 +18,7 @@ TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice \
-  cts-top grt-top route-top final-top final-views power-sources abstract-top handoff flat-timing flat-timing-bad
+  cts-top grt-top route-top eco-top final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -253,19 +253,37 @@ grt-top: cts-top
 	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_1_grt.odb,$(TOP)/reports/grt,global_routing,$(TOP_LOGS)/5_1_grt.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/grt/summary.txt
 
-# Detailed route to M7, antennas, filler cells
+# Detailed route to M7, antennas, filler cells; the routed database is kept
+# apart as the ECO's start
 route-top: grt-top
 	$(call stage,top-route,$(BUILD)/stamps/top-grt, \
-	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc, \
-	  $(call flow,gazipur_osd,route,$(filter-out 5_1_grt,$(ROUTE_STEPS))))
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.odb, \
+	  $(call flow,gazipur_osd,route,$(filter-out 5_1_grt,$(ROUTE_STEPS))); \
+	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb)
 	$(call stage,top-route-report,$(BUILD)/stamps/top-route flow/report_stage.tcl, \
 	  $(TOP)/reports/route/summary.txt, \
 	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_route.odb,$(TOP)/reports/route,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/route/summary.txt
 
+# ECO on the routed database: repair on extracted wires at SS and FF, the
+# touched nets routed again, fillers laid anew; it writes 5_route.odb
+eco-top: route-top
+	$(call stage,top-eco,$(BUILD)/stamps/top-route flow/gazipur_osd/eco.tcl, \
+	  $(TOP_RESULTS)/5_route.odb, \
+	  ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
+	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
+	  ECO_INPUT=$(TOP_RESULTS)/5_route_routed.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_SDC=constraints/gazipur_osd.sdc ECO_RC=$(KIT_DIR)/setRC.tcl ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
+	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit flow/gazipur_osd/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/eco.log; exit 1; })
+	$(call stage,top-eco-report,$(BUILD)/stamps/top-eco flow/report_stage.tcl, \
+	  $(TOP)/reports/eco/summary.txt, \
+	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_route.odb,$(TOP)/reports/eco,extracted,$(TOP)/logs/eco.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	@cat $(TOP)/reports/eco/summary.txt
+
 # Final database, DEF, netlist, and the GDS with the slices' layout merged in
-final-top: route-top final-slice
-	$(call stage,top-final,$(BUILD)/stamps/top-route $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl, \
+final-top: eco-top final-slice
+	$(call stage,top-final,$(BUILD)/stamps/top-eco $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl, \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds, \
 	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)))
 	$(call stage,top-final-report,$(BUILD)/stamps/top-final flow/report_stage.tcl flow/picture.tcl, \
@@ -418,3 +436,21 @@ ci-flow: place-slice check-slice equiv-slice
 # The whole test sequence that CI runs, with a line a step and a count
 test:
 	python3 scripts/test_all.py
+
+# Sign-off ------------------------------------------------------------------
+
+# Every level from the RTL to GDS, the sign-off command on the slice and then
+# the top (whose levels check reads the slice's run), and the project's own
+# checks on the final netlists. Each step runs even when one before it failed,
+# and the target fails if any did.
+SIGNOFF_THREADS ?= 4
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory final-views equiv-final-slice handoff THREADS=$(THREADS) || status=1; \
+	signoff run signoff/osd_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/gazipur_osd.toml -j $(SIGNOFF_THREADS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift \
+	  check-reset-netlist check-read-latency-netlist check-slvt power-activity check-power-ratio || status=1; \
+	echo "signoff/pending:"; cat signoff/pending; \
+	exit $$status

@@ -99,32 +99,48 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {apb_prdata* apb_pready apb
 
 # Scan
 # In shift the tester's pins get half the period outside, as APB does, and
-# scan_en is held. In func the three ports get half the core period.
+# scan_en is held. In func the scan ports stand still, and get 10% of their
+# clock's period outside, as the slice's do. Chain 15 ends in the APB
+# registers, so its output counts from the APB clock.
+set core_scan_out [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {format {scan_out[%d]} $chain}]]
+set apb_scan_out [get_ports {scan_out[15]}]
 if {$mode eq "shift"} {
   set_input_delay {*}$core_outside -max 5000.0 [get_ports scan_in*]
   set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$core_outside -max 5000.0 [get_ports scan_out*]
-  set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+  set_output_delay {*}$core_outside -max 5000.0 $core_scan_out
+  set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+  set_output_delay {*}$apb_outside -max 5000.0 $apb_scan_out
+  set_output_delay {*}$apb_outside -min 0.0 $apb_scan_out
 } else {
-  set scan_budget [expr {0.5 * $core_period}]
+  set scan_budget [expr {0.1 * $core_period}]
   set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_en scan_in*}]
   set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_in*}]
-  set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-  set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out*]
+  set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+  set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+  set_output_delay {*}$apb_outside -max [expr {0.1 * $apb_period}] $apb_scan_out
+  set_output_delay {*}$apb_outside -min 0.0 $apb_scan_out
 }
 
-# Flow only: with scan_en free the scan ports' paths cross the die at the
-# core period, which no test uses. The flow gives them four periods so that
-# it neither buffers nor upsizes for them. Sign-off never reads this, since
-# it holds scan_en at 0 in func and times the scan ports at 10 ns in shift.
+# Flow only: with scan_en free its paths cross the die at the core period,
+# which no test uses, since the enable settles for several slow clocks before
+# a capture edge. The flow gives them four periods so that it neither buffers
+# nor upsizes for them. Sign-off never reads this, since it holds scan_en at
+# 0 in func and at 1 in shift.
 if {$mode ne "shift" && !$signoff_run} {
-  set_multicycle_path -setup 4 -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path -hold 3 -from [get_ports {scan_en scan_in*}]
-  set_multicycle_path -setup 4 -to [get_ports scan_out*]
-  set_multicycle_path -hold 3 -to [get_ports scan_out*]
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
   # The bound between the clocks below would override the multicycle for
   # scan_en at the APB registers.
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk] [expr {4 * $core_period}]
+}
+
+# Flow only: the slices' timing views read paths out of a slice up to 50 ps
+# better than flat timing of both netlists does, where the slice's own clock
+# tree and the arc's cells carry the late derate. The flow times the slices'
+# arcs at a late derate of 1.15 in place of 1.05, so that the top leaves
+# that margin.
+if {!$signoff_run && ![info exists ::env(SDC_VIEW)]} {
+  set_timing_derate -late 1.15 -cell_delay [get_cells -quiet u_slice_*]
 }
 
 # Resets
@@ -144,6 +160,13 @@ set_false_path -hold -from [get_ports presetn]
 # synchronizer or a register that the req/ack handshake holds still while it
 # is read, so each is bounded to one core period and has no hold check.
 # In shift both clocks come from the tester and are timed as one.
+# In shift every scan flop loads its scan input, and no chain runs from an APB
+# register to a core register, since chain 15 ends in the APB registers. The
+# data paths from APB to core registers are not read there and keep only
+# their setup check.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+}
 if {$mode ne "shift"} {
   set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] $core_period
   set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]

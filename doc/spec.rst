@@ -781,13 +781,24 @@ The longest inside path, from the south edge to slice 0 at the north end, is
 about 500 um and well under the 4.7 ns left after uncertainty. ``scan_en`` is
 held at 1 in ``shift`` and has no budget there.
 
-In ``func``, where ``scan_en`` is free, the top's three scan ports take half
-the core period outside (444 ps) so that the scan paths are timed there too.
-Paths from ``scan_en`` get four core periods for setup (a multicycle of 4, with
-3 for hold) at both levels, because the enable moves only in ``shift`` and is
-then held for several slow clocks before a capture edge. It crosses the die to
-the north slices, about 450 um, and each slice needs some 560 ps inside for its
-own tree. These delays only serve the flow and are not targets.
+In ``func`` the scan ports stand still, so each gets 10% of its clock's
+period outside (89 ps, and 1 ns for ``scan_out[15]``, which chain 15 drives
+from the APB registers), as the slice's scan ports do. Sign-off holds
+``scan_en`` at 0 there. The flow leaves ``scan_en`` free, so that hold repair
+also sees the shift paths, and gives its paths four core periods for setup (a
+multicycle of 4, with 3 for hold), because the enable moves only in ``shift``
+and is then held for several slow clocks before a capture edge. It crosses the
+die to the north slices, about 450 um, and each slice needs some 560 ps inside
+for its own tree. These delays only serve the flow and are not targets.
+
+In ``shift`` every scan flop loads its scan input, and no chain runs from an
+APB register to a core register, since chain 15 ends in the APB registers.
+The data paths from APB to core registers are therefore not read in
+``shift`` and keep only their setup check there. ``pclk`` reaches its
+registers about 440 ps before ``clk`` reaches the core's, so without that
+exception they would miss hold by as much. Chain 15 passes from the core
+clock to the APB clock through a lockup latch (``DLLx1``) that opens while
+the core clock is low.
 
 The slice has one set of budgets, which the assembled top must meet. Every
 slice input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 2 fF. The

@@ -14,8 +14,8 @@ THREADS = os.environ.get("THREADS", "6")
 STEPS = [
     ("model", "cd model && python3 -m pytest -q"),
     ("unit benches", "python3 scripts/unit_benches.py --jobs 4"),
-    ("sign-off gazipur_osd: lock, design, bench, mutants",
-     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants -j {THREADS} --out build/signoff/ci_top"),
+    ("sign-off gazipur_osd: lock, design, bench, mutants, coverage",
+     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants,coverage -j {THREADS} --out build/signoff/ci_top"),
     ("sign-off osd_slice: lock, design",
      f"signoff run signoff/osd_slice.toml --only lock,design -j {THREADS} --out build/signoff/ci_slice"),
     ("osd_slice through placement, layout checks, equivalence", f"make ci-flow THREADS={THREADS}"),
