@@ -424,6 +424,8 @@ doc-pictures: pictures
 	convert $(TOP)/placed.png -resize 480x -colors 64 -strip doc/pictures/gazipur_osd_placed.png
 	if test -e $(SLICE)/routed.png; then \
 	  convert $(SLICE)/routed.png -resize 640x -colors 64 -strip doc/pictures/osd_slice_routed.png; fi
+	if test -e $(TOP)/routed.png; then \
+	  convert $(TOP)/routed.png -resize 480x -colors 64 -strip doc/pictures/gazipur_osd_routed.png; fi
 	@ls -l doc/pictures
 
 # CI: osd_slice from the RTL through placement, its checks and its proof

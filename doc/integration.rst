@@ -54,13 +54,14 @@ video out          north   ``clk``     444 ps       the receiver is across a cha
 segment stream     south   ``clk``     489 ps       the DMA is far
 APB                south   ``pclk``    5 ns         half the period of a 100 MHz bus
 scan, shift mode   south   both        5 ns         tester paths through the SoC
+scan, func mode    south   both        10%          the scan ports stand still
 =================  ======  ==========  ===========  =========================================
 
 
 Port locations
 --------------
 
-The die is about 420 x 501 um (its width follows the synthesized slice), with a
+The die is 447.552 x 501.12 um (its width follows the synthesized slice), with a
 spine of 67.4 um running north to south down its middle. All 331 ports of video
 in, the segment stream, APB, clocks, resets and scan are on the south edge,
 centred on the spine, and the 124 ports of video out are on the north edge
@@ -91,13 +92,19 @@ View              Contents
 ================  ==================================================================
 GDS               the block with both levels merged
 LEF               abstract with pins, supply pins and obstructions
-Liberty           timing views at the slow, fast and typical corners
-netlist           flat Verilog of the top and the eight slices, scan stitched
-SPEF              extracted parasitics of each level and corner
-SDC               constraints for the modes ``func`` and ``shift``
+Liberty           timing views at the slow, fast and typical corners, each written
+                  in a session of its own and without port drivers
+netlist           Verilog of the top, and of ``osd_slice``, which it instances
+                  eight times; scan stitched
+SPEF              extracted parasitics of the top and of one slice (read for each
+                  instance with ``read_spef -path``); one set of extraction rules
+                  serves every corner
+SDC               plain constraints for the modes ``func`` and ``shift``, with the
+                  port budgets as numbers
 ================  ==================================================================
 
-The Makefile builds all of them from a clean checkout. The SRAM macros inside
+``make handoff`` builds all of them from a clean checkout into
+``build/handoff``, with their checksums. The SRAM macros inside
 the slices have a typical timing view only, so every timing figure through a
 macro (taken with a 10% derate), the power, and the IR drop are estimates.
 

@@ -807,6 +807,35 @@ the period (533 ps) in each direction, and the slice keeps the rest. The
 slice's scan ports get 10% of the period outside in ``func`` and 30% in
 ``shift``.
 
+The split follows from the top's floorplan. A slice's pins lie on its spine
+edge, and the top's registers for them stand in the spine, so a wire from a
+top register to a slice pin crosses at most the spine's 67.4 um and runs at
+most half a slice height (58 um) along it, or, for the segment bus, from the
+relay at the spine centre to the farthest slice, about 190 um with
+buffers. The slice, by contrast, takes its port registers into the 10.8 um
+strip beside its pins, and 40% of the period covers that and its clock
+tree's spread. The mirrored slices (4 to 7) see the same distances as the
+others, because the mirror keeps the pins on the spine edge. The routed top
+holds the budgets at every slice in both orientations, timed at SS for setup
+and FF for hold with the slices' views, whose arcs the flow derates to 1.15:
+
+=====  ===========  ==========================  ==========================
+Slice  Orientation  Setup slack in, out (ps)   Hold slack in, out (ps)
+=====  ===========  ==========================  ==========================
+0      R0           156.6, 124.2                60.9, 37.4
+1      R0           139.9, 69.9                 52.3, 32.6
+2      R0           213.4, 80.9                 42.5, 48.9
+3      R0           138.0, 83.0                 23.3, 27.2
+4      MY           123.9, 89.3                 55.1, 67.2
+5      MY           140.5, 56.1                 42.5, 33.1
+6      MY           163.9, 107.0                51.0, 39.9
+7      MY           114.7, 76.0                 32.3, 44.5
+=====  ===========  ==========================  ==========================
+
+Flat timing of both netlists with their extracted wires agrees: the paths
+that cross a slice's edge have at least 52.5 ps of setup at SS and 24.2 ps
+of hold at FF (``runs/top-routed.rst``).
+
 
 Targets
 -------

@@ -35,6 +35,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Port budgets of the slice, outside share of the period. Every slice port is
 # registered on both sides, and the spine's wire gets 60%. The scan ports get
 # 10% in func, where they stand still, and 30% in shift.
+# The split follows from the top's floorplan, and the routed top meets it at
+# all eight slices, R0 and MY (doc/spec.rst, Port drivers, loads and scan
+# budgets).
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
