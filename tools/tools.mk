@@ -38,3 +38,9 @@ FLOW_TOOL_VARS := OPENROAD_EXE=$(PNR_TOOL) \
 SIMULATE = $(SIM_TOOL) sim --timescale 1ns/1ps --threads 2 --build-threads 2 -f {files} --top {top}
 SIMULATE_NETLIST = $(SIMULATE) -nospecify
 SIMULATE_DUMP = --activity {activity} --activity-scope {scope} -timeout {stop_ps}
+
+# The router's line on global routing overflow, which the stage reports quote
+ROUTER_OVERFLOW_PATTERN := GRT-9010\] (.*)$$
+
+# ECO of a routed database with the router's own repair of routed timing
+ECO_SCRIPT := tools/eco.tcl
