@@ -62,7 +62,7 @@ stage_report = STAGE_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(6)" \
   STAGE_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(7)" $(if $(8),STAGE_BLOCK_CLOCKS="$(8)") \
   STAGE_ODB=$(2) STAGE_SDC=constraints/$(1).sdc \
   STAGE_RC=$(KIT_DIR)/setRC.tcl STAGE_RCX=$(KIT_DIR)/rcx_patterns.rules STAGE_PARASITICS=$(4) \
-  STAGE_LOGS="$(5)" STAGE_DIR=$(3) STAGE_THREADS=$(THREADS) $(PNR_TOOL) -exit flow/report_stage.tcl > $(3).log 2>&1 \
+  STAGE_LOGS="$(5)" STAGE_OVERFLOW_PATTERN='$(ROUTER_OVERFLOW_PATTERN)' STAGE_DIR=$(3) STAGE_THREADS=$(THREADS) $(PNR_TOOL) -exit flow/report_stage.tcl > $(3).log 2>&1 \
   || { tail -20 $(3).log; exit 1; }
 
 # Constraints, placement, macros and supplies of a saved stage.
@@ -268,13 +268,13 @@ route-top: grt-top
 # ECO on the routed database: repair on extracted wires at SS and FF, the
 # touched nets routed again, fillers laid anew; it writes 5_route.odb
 eco-top: route-top
-	$(call stage,top-eco,$(BUILD)/stamps/top-route flow/gazipur_osd/eco.tcl, \
+	$(call stage,top-eco,$(BUILD)/stamps/top-route $(ECO_SCRIPT), \
 	  $(TOP_RESULTS)/5_route.odb, \
 	  ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
 	  ECO_INPUT=$(TOP_RESULTS)/5_route_routed.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
 	  ECO_SDC=constraints/gazipur_osd.sdc ECO_RC=$(KIT_DIR)/setRC.tcl ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
-	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit flow/gazipur_osd/eco.tcl > $(TOP)/logs/eco.log 2>&1 \
+	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit $(ECO_SCRIPT) > $(TOP)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; })
 	$(call stage,top-eco-report,$(BUILD)/stamps/top-eco flow/report_stage.tcl, \
 	  $(TOP)/reports/eco/summary.txt, \

@@ -123,7 +123,7 @@ if {[info exists ::env(STAGE_LOGS)]} {
   foreach log $::env(STAGE_LOGS) {
     set file [open $log]
     foreach line [split [read $file] "\n"] {
-      if {[regexp {GRT-9010\] (.*)$} $line -> text]} {
+      if {[regexp $::env(STAGE_OVERFLOW_PATTERN) $line -> text]} {
         set overflow $text
       }
       if {[regexp {[Nn]umber of violations\s*=\s*([0-9]+)} $line -> value]} {

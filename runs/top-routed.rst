@@ -81,7 +81,8 @@ ECO
 The fourth run routed with no violations but missed setup by 13.5 ps at SS
 on the segment stream's inputs to the intake, each path with up to four hold
 buffers. ``make eco-top`` repairs the routed database on extracted wires at
-SS and FF with ``repair_routed_timing`` and routes the touched nets again.
+SS and FF with the router's own repair of routed timing (``tools/eco.tcl``)
+and routes the touched nets again.
 Its one round resized 85 cells for setup and added 1,933 hold buffers at
 endpoints that met hold by less than the coupling allowance:
 
