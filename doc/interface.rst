@@ -379,6 +379,14 @@ therefore means that every word has left the lanes, not that every word is in
 its bank; a core reset within those few clocks can lose the last words of a
 label.
 
+A lane takes one label at a time. The first beat of the next label may reach
+it no earlier than the clock in which the last one ends (``lane_busy`` is
+still 1 there), or during the clear after a reset. A first beat that comes
+earlier, while the lane renders, is lost with a ``lane_overflow`` pulse, and
+the label comes out wrong. The top's intake never sends one, since it waits
+for ``lane_busy`` to be low for three clocks; the slice's unit testbench
+sends labels in the lane's last clock and during the clear.
+
 Credits
 ~~~~~~~
 

@@ -498,6 +498,10 @@ module osd_slice_tb;
   logic        wr_expect_zero;
   logic        wr_saw_nonzero;
   int          wr_release_percent;
+  logic        wr_checked;
+  logic [13:0] expect_addr [$];
+  logic [63:0] expect_data [$];
+  longint      last_word_cycle;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -526,7 +530,22 @@ module osd_slice_tb;
       if (wr_valid === 1'b1) begin
         wr_held++;
         wr_beats++;
-        if (wr_addr !== wr_expected_addr) begin
+        if (wr_checked) begin
+          if (expect_addr.size() == 0) begin
+            fail($sformatf("wr_ beat at %0d with no word expected", wr_addr));
+          end else begin
+            if (wr_addr !== expect_addr[0]) begin
+              fail($sformatf("wr_addr %0d, expected %0d", wr_addr, expect_addr[0]));
+            end else if (wr_data !== expect_data[0]) begin
+              fail($sformatf("wr_data %h at %0d, expected %h", wr_data, wr_addr, expect_data[0]));
+            end
+            void'(expect_addr.pop_front());
+            void'(expect_data.pop_front());
+            if (expect_addr.size() == 0) begin
+              last_word_cycle = cycle;
+            end
+          end
+        end else if (wr_addr !== wr_expected_addr) begin
           fail($sformatf("wr_addr %0d, expected %0d", wr_addr, wr_expected_addr));
         end
         if (wr_expect_zero && wr_data !== 64'd0) begin
@@ -654,6 +673,325 @@ module osd_slice_tb;
     end
   endtask
 
+  // reference lane: exact words of a label, queued for the checked receiver
+  // Returns the number of segments that the 128-edge limit drops.
+  function automatic int expect_label(input logic [4:0] box, input logic [63:0] beats [$]);
+    int          lines;
+    int          last_sub;
+    longint      edge_x [$];
+    longint      edge_slope [$];
+    int          edge_y0 [$];
+    int          edge_y1 [$];
+    int          edge_weight [$];
+    int          active [$];
+    int          kept [$];
+    int          cursor;
+    int          drops;
+    logic [15:0] sums [512];
+    logic [15:0] running;
+    logic [15:0] magnitude;
+    int          clipped;
+    int          level;
+    longint      x;
+    longint      pixel;
+    int          fraction;
+    logic [13:0] base;
+    logic [63:0] word;
+
+    lines = (box < 16) ? 28 : 32;
+    last_sub = 4 * lines - 1;
+    base = (box < 16) ? 14'(896 * box) : 14'(14336 + 1024 * (int'(box) - 16));
+    foreach (beats[index]) begin
+      if (beats[index][10:4] >= beats[index][17:11] && int'(beats[index][17:11]) <= last_sub) begin
+        edge_x.push_back(longint'(signed'(beats[index][63:40])));
+        edge_slope.push_back(longint'(signed'(beats[index][39:18])));
+        edge_y0.push_back(int'(beats[index][17:11]));
+        edge_y1.push_back((int'(beats[index][10:4]) > last_sub) ? last_sub : int'(beats[index][10:4]));
+        edge_weight.push_back(beats[index][3] ? 1 : -1);
+      end
+    end
+
+    cursor = 0;
+    drops = 0;
+    for (int line = 0; line < lines; line++) begin
+      kept.delete();
+      foreach (active[position]) begin
+        if (edge_y1[active[position]] >= 4 * line) begin
+          kept.push_back(active[position]);
+        end
+      end
+      active = kept;
+      while (cursor < edge_x.size() && (edge_y0[cursor] >> 2) == line) begin
+        if (active.size() >= 128) begin
+          drops++;
+        end else begin
+          active.push_back(cursor);
+        end
+        cursor++;
+      end
+
+      // crossings
+      for (int p = 0; p < 512; p++) begin
+        sums[p] = '0;
+      end
+      foreach (active[position]) begin
+        int e;
+        e = active[position];
+        for (int sub = 4 * line; sub <= 4 * line + 3; sub++) begin
+          if (sub >= edge_y0[e] && sub <= edge_y1[e]) begin
+            x = edge_x[e] + longint'(sub - edge_y0[e]) * edge_slope[e];
+            pixel = x >>> 14;
+            fraction = int'((x >> 8) & 63);
+            if (pixel < 0) begin
+              sums[0] = sums[0] + 16'(64 * edge_weight[e]);
+            end else if (pixel <= 511) begin
+              sums[pixel] = sums[pixel] + 16'(edge_weight[e] * (64 - fraction));
+              if (pixel < 511) begin
+                sums[pixel + 1] = sums[pixel + 1] + 16'(edge_weight[e] * fraction);
+              end
+            end
+          end
+        end
+      end
+
+      // resolve and pack
+      running = '0;
+      for (int column = 0; column < 32; column++) begin
+        word = '0;
+        for (int i = 0; i < 16; i++) begin
+          running = running + sums[16 * column + i];
+          magnitude = running[15] ? -running : running;
+          clipped = (int'(magnitude) > 256) ? 256 : int'(magnitude);
+          level = (clipped * 15 + 128) >> 8;
+          word[4 * i +: 4] = 4'(level);
+        end
+        expect_addr.push_back(base + 14'(32 * line + column));
+        expect_data.push_back(word);
+      end
+    end
+    return drops;
+  endfunction
+
+  // Streams beats[first..] with random gaps; the beat at the end of the
+  // queue carries seg_last.
+  task automatic stream_beats(input logic [4:0] box, input logic [63:0] beats [$], input int first);
+    int sent;
+    sent = first;
+    while (sent < beats.size()) begin
+      @(negedge clk);
+      seg_valid = (seg_credits > 0) && ($urandom_range(3) != 0);
+      seg_data = beats[sent];
+      seg_box = box;
+      seg_last = (sent == beats.size() - 1);
+      if (seg_valid) begin
+        sent++;
+      end
+    end
+    @(negedge clk);
+    seg_valid = 1'b0;
+    seg_last = 1'b0;
+  endtask
+
+  // Sends beats[0] so that it reaches the lane a given number of clocks after
+  // the clock in which the previous label's last word leaves the lane. The
+  // timing rests on the last words coming every four clocks, which holds while
+  // the receiver returns every credit at once; the check below sees it held.
+  task automatic send_after_last_word(input logic [4:0] box, input logic [63:0] beats [$], input int offset);
+    longint drive_cycle;
+    int     waited;
+    waited = 0;
+    while (expect_addr.size() != 1 && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (3 + offset) @(negedge clk);
+    if (lane_busy !== 1'b1) begin
+      fail("lane_busy low before the next label's first beat");
+    end
+    if (seg_credits == 0) begin
+      fail("no segment credit for the next label's first beat");
+    end
+    drive_cycle = cycle;
+    seg_valid = 1'b1;
+    seg_data = beats[0];
+    seg_box = box;
+    seg_last = (beats.size() == 1);
+    @(negedge clk);
+    seg_valid = 1'b0;
+    seg_last = 1'b0;
+    if (expect_addr.size() != 0 && offset == 0) begin
+      @(negedge clk);
+    end
+    if (last_word_cycle - drive_cycle != longint'(1 - offset)) begin
+      fail($sformatf("first beat sent %0d clocks before the last word, expected %0d", last_word_cycle - drive_cycle, 1 - offset));
+    end
+  endtask
+
+  // waits for the lane to finish every queued label and checks the count
+  task automatic finish_checked(input string name, input int drops);
+    wait_lane_idle(200000);
+    repeat (64) begin
+      if (wr_held != 0) begin
+        @(negedge clk);
+      end
+    end
+    if (wr_held != 0) begin
+      fail("write credits still out 64 clocks after lane_busy fell");
+    end
+    if (expect_addr.size() != 0) begin
+      fail($sformatf("%s: %0d words never written", name, expect_addr.size()));
+    end
+    if (overflow_pulses != drops) begin
+      fail($sformatf("%s: %0d lane_overflow pulses, expected %0d", name, overflow_pulses, drops));
+    end
+    $display("%s: %0d words, %0d overflow pulses", name, wr_beats, overflow_pulses);
+    repeat (4) @(negedge clk);
+    if (seg_credits != osd_pkg::SEG_CREDITS) begin
+      fail($sformatf("%s: segment credits %0d at the end", name, seg_credits));
+    end
+    expect_addr.delete();
+    expect_data.delete();
+    wr_beats = 0;
+    overflow_pulses = 0;
+  endtask
+
+  function automatic logic [63:0] segment_q(input longint x, input longint slope, input int y0, input int y1, input logic dir);
+    return {24'(x), 22'(slope), 7'(y0), 7'(y1), dir, 3'd0};
+  endfunction
+
+  // a few random boxes and slanted edges, in start-line order
+  function automatic void random_shapes(inout logic [63:0] beats [$], input int count, input int lines);
+    int     y0;
+    int     y1;
+    longint left;
+    longint right;
+    longint slope;
+    for (int shape = 0; shape < count; shape++) begin
+      y0 = (4 * lines * shape) / count + $urandom_range(3);
+      y1 = y0 + $urandom_range(24);
+      left = longint'($urandom_range(500 << 14)) - (8 << 14);
+      right = left + longint'($urandom_range(40 << 14));
+      slope = longint'($urandom_range(1 << 15)) - (1 << 14);
+      beats.push_back(segment_q(left, slope, y0, y1, 1'b1));
+      beats.push_back(segment_q(right, -slope, y0, y1, 1'b0));
+    end
+  endfunction
+
+  // Many short edges: more than 128 over the label but few live on any line,
+  // so retired entries must leave the edge list. Line 5 carries a right edge
+  // at x = 487.5 split after its first subscanline, so that engine B alone adds
+  // to carry entry 122 while that entry holds a negative share.
+  task automatic short_edges_test(input logic [4:0] box);
+    logic [63:0] beats [$];
+    int          lines;
+    int          drops;
+    int          y0;
+    int          y1;
+    longint      left;
+    longint      slope;
+    lines = (box < 16) ? 28 : 32;
+    for (int line = 0; line < lines; line++) begin
+      if (line == 5) begin
+        beats.push_back(segment_q(480 << 14, 0, 20, 23, 1'b1));
+        beats.push_back(segment_q((487 << 14) + (1 << 13), 0, 20, 20, 1'b0));
+        beats.push_back(segment_q((487 << 14) + (1 << 13), 0, 21, 23, 1'b0));
+      end
+      for (int shape = 0; shape < 3; shape++) begin
+        y0 = 4 * line + $urandom_range(3);
+        y1 = y0 + $urandom_range(5);
+        left = longint'($urandom_range(520 << 14)) - (10 << 14);
+        slope = longint'($urandom_range(1 << 16)) - (1 << 15);
+        beats.push_back(segment_q(left, slope, y0, y1, 1'b1));
+        beats.push_back(segment_q(left + longint'($urandom_range(30 << 14)), slope, y0, y1, 1'b0));
+      end
+    end
+    wr_release_percent = 70;
+    drops = expect_label(box, beats);
+    if (drops != 0) begin
+      fail("short edge label would drop segments");
+    end
+    stream_beats(box, beats, 0);
+    finish_checked($sformatf("%0d short edges on box %0d", beats.size(), box), 0);
+  endtask
+
+  // Labels sent into the end of the previous one: the next first beat reaches
+  // the lane in the clock the previous label ends, or in the clock after it.
+  task automatic back_to_back_test();
+    logic [63:0] first_beats [$];
+    logic [63:0] single_beat [$];
+    logic [63:0] third_beats [$];
+    logic [63:0] fourth_beats [$];
+    int          drops;
+    wr_release_percent = 100;
+
+    random_shapes(first_beats, 6, 28);
+    drops = expect_label(5'd2, first_beats);
+    stream_beats(5'd2, first_beats, 0);
+
+    // a one-beat label: its last beat arrives as the previous label ends
+    single_beat.push_back(segment_q((100 << 14) + (3 << 11), 1 << 12, 9, 90, 1'b1));
+    send_after_last_word(5'd16, single_beat, 0);
+    drops += expect_label(5'd16, single_beat);
+
+    // a longer label whose first beat arrives as the previous label ends
+    random_shapes(third_beats, 8, 28);
+    send_after_last_word(5'd5, third_beats, 0);
+    drops += expect_label(5'd5, third_beats);
+    stream_beats(5'd5, third_beats, 1);
+
+    // first beat one clock after the end
+    random_shapes(fourth_beats, 5, 32);
+    send_after_last_word(5'd17, fourth_beats, 1);
+    drops += expect_label(5'd17, fourth_beats);
+    stream_beats(5'd17, fourth_beats, 1);
+    finish_checked("labels back to back", drops);
+  endtask
+
+  // A label sent while the lane clears after reset starts on its own box.
+  task automatic clear_label_test();
+    logic [63:0] beats [$];
+    int          drops;
+    drain_banks();
+    apply_reset(5);
+    repeat (3) @(negedge clk);
+    if (lane_busy !== 1'b1) begin
+      fail("lane_busy low during the clear");
+    end
+    random_shapes(beats, 6, 28);
+    wr_release_percent = 50;
+    drops = expect_label(5'd9, beats);
+    stream_beats(5'd9, beats, 0);
+    if (seg_ready === 1'b1 || seg_credits == osd_pkg::SEG_CREDITS) begin
+      fail("label did not reach the lane during the clear");
+    end
+    finish_checked("label sent during the clear", drops);
+  endtask
+
+  // Checked labels run in a process of their own beside random bank traffic.
+  // A fork around them builds into C++ that Verilator 5.046 cannot compile.
+  logic checked_labels_start;
+  logic checked_labels_done;
+
+  initial begin
+    checked_labels_start = 1'b0;
+    checked_labels_done = 1'b0;
+    wait (checked_labels_start === 1'b1);
+    short_edges_test(5'($urandom_range(17)));
+    back_to_back_test();
+    checked_labels_done = 1'b1;
+  end
+
+  task automatic checked_label_test();
+    wr_checked = 1'b1;
+    wr_beats = 0;
+    overflow_pulses = 0;
+    checked_labels_start = 1'b1;
+    random_test(20000, -1, -1, -1);
+    wait (checked_labels_done === 1'b1);
+    clear_label_test();
+    wr_checked = 1'b0;
+  endtask
+
   // reset
   task automatic apply_reset(input int clocks);
     @(negedge clk);
@@ -688,6 +1026,8 @@ module osd_slice_tb;
     seg_box = '0;
     wr_ready = 1'b0;
     wr_release_percent = 50;
+    wr_checked = 1'b0;
+    last_word_cycle = 0;
     bank_writes_sent = 0;
     bank_credits_returned = 0;
     reads_returned = 0;
@@ -721,6 +1061,8 @@ module osd_slice_tb;
       end
       random_test(20000, -1, -1, -1);
     join
+
+    checked_label_test();
 
     // Reset while reads hold the hot banks, so the buffer and the waiting
     // slots are full. The dropped writes must never reach a bank.
