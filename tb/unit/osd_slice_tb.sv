@@ -967,8 +967,35 @@ module osd_slice_tb;
     finish_checked("label sent during the clear", drops);
   endtask
 
-  // Checked labels run in a process of their own beside random bank traffic.
-  // A fork around them builds into C++ that Verilator 5.046 cannot compile.
+  // Work beside the main sequence runs in processes of its own, started by a
+  // flag. A fork around it builds into C++ that Verilator 5.046 cannot
+  // compile with the sign-off command's options.
+  logic side_labels_start;
+  logic side_labels_done;
+  logic side_reset_start;
+  logic side_reset_done;
+
+  initial begin
+    side_labels_start = 1'b0;
+    side_labels_done = 1'b0;
+    wait (side_labels_start === 1'b1);
+    wait_lane_idle(20000);
+    label_test();
+    side_labels_done = 1'b1;
+  end
+
+  initial begin
+    side_reset_start = 1'b0;
+    side_reset_done = 1'b0;
+    wait (side_reset_start === 1'b1);
+    repeat (150) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    side_reset_done = 1'b1;
+  end
+
+  // Checked labels run beside random bank traffic.
   logic checked_labels_start;
   logic checked_labels_done;
 
@@ -1054,33 +1081,21 @@ module osd_slice_tb;
     priority_test();
 
     // lane labels run beside random bank traffic
-    fork
-      begin
-        wait_lane_idle(20000);
-        label_test();
-      end
-      random_test(20000, -1, -1, -1);
-    join
+    side_labels_start = 1'b1;
+    random_test(20000, -1, -1, -1);
+    wait (side_labels_done === 1'b1);
 
     checked_label_test();
 
     // Reset while reads hold the hot banks, so the buffer and the waiting
     // slots are full. The dropped writes must never reach a bank.
-    fork
-      begin
-        for (int step = 0; step < 300; step++) begin
-          @(negedge clk);
-          drive_banks(1'b1, {5'($urandom_range(3)), 3'd0, 3'd2}, 1'b1, pick_addr(100), random_word());
-        end
-        drain_banks();
-      end
-      begin
-        repeat (150) @(negedge clk);
-        rst_n = 1'b0;
-        repeat (5) @(negedge clk);
-        rst_n = 1'b1;
-      end
-    join
+    side_reset_start = 1'b1;
+    for (int step = 0; step < 300; step++) begin
+      @(negedge clk);
+      drive_banks(1'b1, {5'($urandom_range(3)), 3'd0, 3'd2}, 1'b1, pick_addr(100), random_word());
+    end
+    drain_banks();
+    wait (side_reset_done === 1'b1);
     drain_banks();
     readback_test(1'b0);
     fill_banks();
