@@ -65,3 +65,11 @@ load_ff = 2.0
 what = "unread_input"
 names = ["seg_data[0]", "seg_data[1]", "seg_data[2]"]
 reason = "bits 2 to 0 of a segment are reserved, and the lane ignores them"
+
+# The slice's own testbench: labels checked word by word, labels that follow
+# one another in the lane's last clock, and a label during the clear
+[[extra_bench]]
+top = "osd_slice_tb"
+files = ["tb/unit/osd_slice_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"
