@@ -225,3 +225,72 @@ synchronizer.
      - minor
      - Corrected.
      - none needed
+
+The first pass through clock trees, routing and sign-off found the following.
+Each was found by the run named, and none of these rows is a review of the
+code.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or ruling
+     - Found by, covered by
+   * - P-1
+     - The compositor's main clock gate, at the root of a 340 ps subtree,
+       took its enable straight from ``vin_valid``; setup missed by 97 ps
+       at SS with the port's budget outside.
+     - major
+     - The gate opens a clock after anything is busy, from a flop; the input
+       buffer runs on the free clock and pops only on edges the main clock
+       passes. A burst after idle costs one edge, no beat.
+     - top clock-tree report; ``osd_compositor_tb.sv`` (throughput), runs
+       ``workload`` and ``backpressure``
+   * - P-2
+     - The flow gave the scan ports four periods in ``func`` while sign-off
+       gave them half the period, and ``shift`` timed the APB-to-core data
+       paths as one clock with ``pclk`` 440 ps early.
+     - major
+     - Scan ports get 10% of the period in ``func``, timed alike by flow and
+       sign-off. In ``shift`` the APB-to-core paths keep only setup, since
+       no chain runs that way; ``scan_out[15]`` counts from the APB clock.
+     - the top's sign-off and flat timing; both pass since
+   * - P-3
+     - The slices' timing views read paths out of a slice up to 50 ps better
+       than flat timing of both netlists.
+     - moderate
+     - The flow times the slices' arcs at a late derate of 1.15; flat
+       timing is part of ``make signoff``. The cause inside the views was
+       not traced.
+     - ``make flat-timing``
+   * - P-4
+     - Chain 15 changed from the core clock to the APB clock with no lockup
+       latch.
+     - minor
+     - A ``DLLx1`` stands at the change, open while the core clock is low.
+     - ``scripts/check_scan_shift.py``
+   * - P-5
+     - The top's M8 and M9 mesh (1.6 um every 21.6 um) gave 4.46% of drop at
+       the slices against the top's 2.0%.
+     - major
+     - 2 um straps every 6 um on both layers: 0.52%.
+     - sign-off's ``ir`` check
+   * - P-6
+     - A lane loses the first beat of a label that reaches it before the
+       last label ends, with a ``lane_overflow`` pulse. The intake never
+       sends one, but the slice's interface did not say so.
+     - minor
+     - The interface notes state when a lane takes a label; the slice's
+       testbench sends labels in the lane's last clock and during the clear.
+     - ``osd_slice_tb.sv``
+   * - P-7
+     - A quarter of the routed top's cells are hold buffers, most on scan
+       inputs stitched by place across clock leaves.
+     - minor
+     - No fix yet. Of consecutive flops on the top's chains, 59% lie on
+       different leaves; stitching by leaf after the tree would remove
+       many of these buffers.
+     - top stage reports

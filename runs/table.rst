@@ -440,3 +440,160 @@ pins.
      - 4,570
      - 23.3
      - 303.2
+
+Top after the clock tree
+------------------------
+
+The top is timed as the slice is after the tree, with the slices by their
+routed views. Overflow is global routing's, in tracks, after its repairs (after the ECO,
+that of its own incremental route); the first route's figure counts 485
+edges. Skew and insertion are those of the
+top's own registers at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Hold buffers
+     - Skew (ps)
+     - Insertion (ps)
+   * - root gate on vin_valid (``top-routed.rst``)
+     - tree
+     - -309.7
+     - -24,869.1
+     - 10.0
+     -
+     -
+     - 69,937
+     - 11,444.5
+     - 12,147
+     - 18.5
+     - 579.2
+   * - root gate from a flop
+     - tree
+     - 3.8
+     - 0.0
+     - 9.9
+     -
+     -
+     - 72,413
+     - 11,669.3
+     - 14,291
+     - 16.9
+     - 565.8
+   * - the same, 40 um seg relay region
+     - route
+     - not reached
+     -
+     -
+     - 1,076
+     - 688
+     -
+     -
+     -
+     -
+     -
+   * - 6 um region, soft blockages in the channels
+     - global route
+     - 23.5
+     - 0.0
+     - 7.4
+     - 33
+     -
+     - 87,855
+     - 12,915.4
+     - 19,451
+     - 43.7
+     - 605.4
+   * - the same
+     - routed
+     - 45.5
+     - 0.0
+     - 2.8
+     - 33
+     - 0
+     - 87,855
+     - 12,915.4
+     - 19,451
+     - 28.8
+     - 549.2
+   * - scan ports at 10% in func, shift crossings, slice derate 1.15
+     - global route
+     - -12.3
+     - -257.1
+     - 5.7
+     - 37
+     -
+     - 87,956
+     - 12,941.8
+     - 19,604
+     - 48.5
+     - 632.4
+   * - the same
+     - routed
+     - -13.5
+     - -167.7
+     - 7.4
+     - 37
+     - 0
+     - 87,956
+     - 12,941.8
+     - 19,604
+     - 33.1
+     - 580.4
+   * - the same, after the ECO
+     - routed
+     - 5.1
+     - 0.0
+     - 10.0
+     - 87
+     - 0
+     - 89,889
+     - 13,093.9
+     - 21,537
+     - 33.1
+     - 580.6
+   * - M8 and M9 straps of 2 um every 6 um
+     - global route
+     - 7.8
+     - 0.0
+     - 5.0
+     - 43
+     -
+     - 89,862
+     - 13,052.0
+     - 21,751
+     - 42.2
+     - 662.1
+   * - the same
+     - routed
+     - -3.2
+     - -7.2
+     - 5.5
+     - 43
+     - 0
+     - 89,862
+     - 13,052.0
+     - 21,751
+     - 29.1
+     - 632.2
+   * - the same, after the ECO (final)
+     - routed
+     - 9.0
+     - 0.0
+     - 7.2
+     - 130
+     - 0
+     - 92,294
+     - 13,245.0
+     - 24,181
+     - 29.2
+     - 632.3

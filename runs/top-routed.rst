@@ -101,3 +101,33 @@ Flat timing of both final netlists with their extracted parasitics
 (``make flat-timing``) then passed in both modes at SS and FF: setup +0.7 ps
 (inside slice 0) and hold +4.5 ps at SS in func, and +52.5 ps setup on the
 paths that cross a slice's edge.
+
+Drop at the slices
+------------------
+
+The top's first whole sign-off run on that layout failed only the static
+drop, with the feed points at the assumed bumps (``scripts/bump_sources.py``,
+four points along the M9 strap under each bump's 16 um pad)::
+
+  FAIL  ir           0 of 2 items passed, 1712 s
+        fail drop/VDD: 4.4594 % (at most 2), 31.2 mV at u_slice_0 (96.768, 438.837)
+        fail drop/VSS: 4.4626 % (at most 2), 31.2 mV at u_slice_3 (96.768, 62.613)
+
+The spine's cells saw at most 6.6 mV; the worst points were the slices
+themselves, each drawing its 39.2 mW through its M6 pins, and the fillers
+and taps in the channels beside them. Single M9 segments carried up to
+9.6 mA and M8 segments 7.4 mA, on straps of 1.6 um every 21.6 um. M8 and M9
+allow 2 um at most, so the mesh became 2 um straps every 6 um on both
+layers, which puts about 4.5 times as much metal under each net, and
+a 16 um pad now covers two or three straps of its net (960 feed points on
+VDD, 880 on VSS). The top was routed again on the new grid (the slack of the
+last row of ``table.rst``, after its ECO) and the drop fell to 0.43% on VDD
+and 0.52% on VSS::
+
+  PASS  ir           2 of 2 items passed, 2105 s
+        note: static, with ideal supplies: VDD at the 960 points of power.sources; VSS at the 880 points of power.sources
+
+These figures rest on the assumed bumps and on the memories' estimated
+power, as ``doc/spec.rst`` says. The slices' own drop (0.57% in the slice's
+run) comes on top, within the slice's 1.0% share.
+
