@@ -109,7 +109,8 @@ def settings(config):
 
 
 def trace_chain(layout, start_net, end_pin):
-    """Follow SI pins from a net to the output port, through buffers and inverters."""
+    """Follow SI pins from a net to the output port, through buffers, inverters
+    and lockup latches."""
     net = start_net
     flops = []
     seen = set()
@@ -140,6 +141,12 @@ def next_stage(layout, net, visited, depth=0):
             return inst, layout.on_pin.get((inst, "QN"))
     for inst, pin in ends:
         master = layout.components.get(inst, ("",))[0]
+        if inst != "PIN" and pin == "D" and master.startswith("DLL"):
+            output = layout.on_pin.get((inst, "Q"))
+            if output:
+                found = next_stage(layout, output, visited, depth + 1)
+                if found is not None:
+                    return found
         if inst != "PIN" and pin == "A" and re.match(r"(BUF|INV|HB)", master):
             output = layout.on_pin.get((inst, "Y"))
             if output:
