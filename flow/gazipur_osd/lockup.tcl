@@ -41,6 +41,7 @@ foreach change $changes {
   puts "lockup: $name from [$source getName] ([clock_port $source]) to [$inst getName] ([clock_port $inst])"
   incr index
 }
+global_connect
 puts "lockup: $index latches"
 if {[info exists ::env(LOCKUPS_EXPECTED)] && $index != $::env(LOCKUPS_EXPECTED)} {
   error "lockup: $index latches, $::env(LOCKUPS_EXPECTED) expected"
