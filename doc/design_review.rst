@@ -276,7 +276,7 @@ code.
      - The top's M8 and M9 mesh (1.6 um every 21.6 um) gave 4.46% of drop at
        the slices against the top's 2.0%.
      - major
-     - 2 um straps every 6 um on both layers: 0.52%.
+     - 2 um straps every 6 um on both layers. Sign-off reads 1.996% on VDD and 1.71% on VSS, within the 2.0% with almost no margin.
      - sign-off's ``ir`` check
    * - P-6
      - A lane loses the first beat of a label that reaches it before the

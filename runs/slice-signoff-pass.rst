@@ -69,3 +69,19 @@ scratch copy of the configuration::
 With both benches 27 of 30 and 19 of 20 are caught: numbers 20 and 107
 fall, and 12, 13, 32 and 104 survive. The whole run above was made before
 the extra bench was listed.
+
+Whole run with the extra bench
+------------------------------
+
+The slice's layout was built again when the tool settings changed, to the
+same DEF and netlist but a GDS with new bytes, so the whole run was repeated
+on it, with the extra bench listed. It passed again, now with the figures
+compared against ``runs/signoff.csv``::
+
+  signoff run signoff/osd_slice.toml -j 8
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS osd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+A clean clone of ``a586b23`` gave the same verdict through ``make signoff``.
+

@@ -55,15 +55,15 @@ Scan ports and shift
 The first sign-off run of the routed top (all checks but drc) failed slack
 and crossings, and the first flat timing run failed the same paths:
 
-=====================================  ========  ===============================
-Path                                   Slack     Cause
-=====================================  ========  ===============================
-``scan_in[8]`` to ``u_slice_4``        -414 ps   func, half the period outside
-``u_xbar`` flop to ``scan_out[9]``     -301 ps   func, as above
-``u_apb_bridge.req`` to ``u_req_sync`` -367 ps   shift hold, pclk 440 ps early
-``psel_q`` to ``scan_out[15]``         -214 ps   shift hold, APB flop, core clock
-``u_slice_1/wr_valid`` to ``u_xbar``   -4.4 ps   flat only (+45.5 by the view)
-=====================================  ========  ===============================
+========================================  ========  ================================
+Path                                      Slack     Cause
+========================================  ========  ================================
+``scan_in[8]`` to ``u_slice_4``           -414 ps   func, half the period outside
+``u_xbar`` flop to ``scan_out[9]``        -301 ps   func, as above
+``u_apb_bridge.req`` to ``u_req_sync``    -367 ps   shift hold, pclk 440 ps early
+``psel_q`` to ``scan_out[15]``            -214 ps   shift hold, APB flop, core clock
+``u_slice_1/wr_valid`` to ``u_xbar``      -4.4 ps   flat only (+45.5 by the view)
+========================================  ========  ================================
 
 The flow had given the scan ports four periods in func, so it never
 buffered them. The scan ports stand still in func and now get 10% of the
@@ -121,11 +121,30 @@ allow 2 um at most, so the mesh became 2 um straps every 6 um on both
 layers, which puts about 4.5 times as much metal under each net, and
 a 16 um pad now covers two or three straps of its net (960 feed points on
 VDD, 880 on VSS). The top was routed again on the new grid (the slack of the
-last row of ``table.rst``, after its ECO) and the drop fell to 0.43% on VDD
-and 0.52% on VSS::
+last row of ``table.rst``, after its ECO).
 
-  PASS  ir           2 of 2 items passed, 2105 s
-        note: static, with ideal supplies: VDD at the 960 points of power.sources; VSS at the 880 points of power.sources
+The next runs read 0.43% on VDD and 0.52% on VSS, but they did not count
+the slices' power: the slice's layout had been built again in the meantime
+(the tool settings had changed), with the same DEF and netlist but a GDS
+whose bytes differ, so no run of the slice had judged that GDS, the top's
+levels check failed, and the slices counted only what their views state,
+which is nothing::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail osd_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  power        4 of 4 items passed, 1204 s
+        note: the power of osd_slice is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Once the slice had been run again on its new GDS, the top's levels, power
+and ir checks were run on their own, with each slice counted at the 39.23 mW
+of its own run (332.6 mW for the block). The drop is 1.996% on VDD (13.97 mV)
+and 1.71% on VSS (11.94 mV), within the top's 2.0% but with almost no margin
+on VDD::
+
+  PASS  power        4 of 4 items passed, 473 s
+        note: each osd_slice counts with the 39.23 mW of its own run
+  PASS  ir           2 of 2 items passed, 1094 s
+  PASS  levels       1 of 1 items passed, 0 s
 
 These figures rest on the assumed bumps and on the memories' estimated
 power, as ``doc/spec.rst`` says. The slices' own drop (0.57% in the slice's

@@ -1,0 +1,73 @@
+gazipur_osd: sign-off runs
+==========================
+
+The top's sign-off runs on its final layout (``runs/top-routed.rst``) with
+``signoff/gazipur_osd.toml``. The slices are taken by their routed views,
+LEF and GDS, and the slice's own run must have judged the same GDS
+(``levels``).
+
+Every check but drc
+-------------------
+
+drc checks a fifth of the die's 10 um windows, 459 of them, with the flow's
+KLayout deck. At four jobs it finished 57 windows in 28 minutes, about two
+minutes a window, so the whole check would take about four hours. It was
+stopped, and the other checks were run with ``--record``, which also wrote
+the top's figures into ``runs/signoff.csv``::
+
+  signoff run signoff/gazipur_osd.toml --only <every check but drc> --record -j 6
+
+  PASS  crossings    7 of 7 items passed
+  PASS  slack        42 of 42 items passed, 652 s
+  PASS  clocks       16 of 16 items passed, 1597 s
+  PASS  gatesim      16 of 16 items passed, 1599 s
+  PASS  mutants      2 of 2 items passed, 2100 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail osd_slice: no run of its own has judged this GDS; see 'signoff help levels'
+  SIGNOFF FAIL gazipur_osd (not signed off): 27 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+============================  =================================  ==========
+Figure                        Value                              Limit
+============================  =================================  ==========
+setup slack, func             +8.5 ps SS, +112.9 ps TT, +165.4   >= 0
+                              ps FF
+hold slack, func              +25.0 ps SS, +16.7 ps TT, +7.4 ps  >= 0
+                              FF
+setup, hold slack, shift      +4.01 ns, +7.4 ps                  >= 0
+timed endpoints, exceptions   66,288, 11 (212 endpoints)
+cells at synthesis            50,967                             54,000
+mutants caught                27 of 30, 18 of 20 in control      26 of 30,
+                                                                 14 of 20
+lines, branches covered       99.5%, 98.7%                       90%
+============================  =================================  ==========
+
+The levels check failed because the slice's layout had been built again
+after the slice's own run, with the same DEF and netlist but a GDS whose
+bytes differ (its header carries the time it was written). The slice was
+run again on that GDS, and ended in SIGNOFF PASS; the top's levels, power and ir
+checks then passed on their own run::
+
+  signoff run signoff/gazipur_osd.toml --only levels,power,ir -j 6
+
+  PASS  power        4 of 4 items passed, 473 s
+        note: each osd_slice counts with the 39.23 mW of its own run
+  PASS  ir           2 of 2 items passed, 1094 s
+  PASS  levels       1 of 1 items passed, 0 s
+  figures: power_mw=332.56
+
+The power and ir checks of the run above had counted the slices at nothing,
+since levels had failed; these replace them. drc remains to be run.
+
+Survivors of the mutation check, each still wanting a better test:
+
+====  ======================================================================
+ #    Mutant
+====  ======================================================================
+16    ``u_apb_bridge.psel_q`` keeps its last value through ``presetn``
+21    the edge stepper's pass-0 write-back flag of slice 0 held at 1
+25    slice 1's lane clock-gate enable held at 1 by ``credits_owed`` (power
+      only)
+97    the blend's ``busy`` held at 1 (keeps the compositor's clock running,
+      power only)
+101   one bit of the crossbar's entry-data load condition held at 1
+====  ======================================================================
