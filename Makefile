@@ -446,13 +446,14 @@ test:
 # checks on the final netlists. Each step runs even when one before it failed,
 # and the target fails if any did.
 SIGNOFF_THREADS ?= 4
+SIGNOFF_ARGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-views equiv-final-slice handoff THREADS=$(THREADS) || status=1; \
-	signoff run signoff/osd_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/gazipur_osd.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/osd_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/gazipur_osd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift \
 	  check-reset-netlist check-read-latency-netlist check-slvt power-activity check-power-ratio || status=1; \
-	echo "signoff/pending:"; cat signoff/pending; \
+	echo "signoff/pending:"; if [ -s signoff/pending ]; then cat signoff/pending; else echo "  no rows"; fi; \
 	exit $$status
