@@ -134,15 +134,6 @@ if {$mode ne "shift" && !$signoff_run} {
   set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks apb_clk] [expr {4 * $core_period}]
 }
 
-# Flow only: the slices' timing views read paths out of a slice up to 50 ps
-# better than flat timing of both netlists does, where the slice's own clock
-# tree and the arc's cells carry the late derate. The flow times the slices'
-# arcs at a late derate of 1.15 in place of 1.05, so that the top leaves
-# that margin.
-if {!$signoff_run && ![info exists ::env(SDC_VIEW)]} {
-  set_timing_derate -late 1.15 -cell_delay [get_cells -quiet u_slice_*]
-}
-
 # Resets
 # rst_n and presetn are asynchronous and reach only the clear pins of their
 # reset synchronizers. The delay names the clock each is synchronized to; the

@@ -15,7 +15,47 @@ if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "routed"}
   read_sdc $::env(ABSTRACT_SDC)
   source $::env(ABSTRACT_RC)
   set_propagated_clock [all_clocks]
+
+  # The timer sees extracted wires only once they are read back as SPEF.
+  # Views written straight after the extraction carried pin loads alone and
+  # read every arc out of the slice about 50 ps short.
   extract_parasitics -ext_model_file $::env(ABSTRACT_RCX)
+  set spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  # Drivers left without wires may only be outputs that nothing reads
+  sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
+    error "abstract: report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      error "abstract: unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set ports [get_ports -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $loads] || [llength $ports]} {
+      lappend loaded $name
+    }
+  }
+  puts "abstract: $count unannotated drivers, [llength $loaded] of them with loads"
+  if {[llength $loaded]} {
+    error "abstract: drivers with loads but no extracted wires: [lrange $loaded 0 9]"
+  }
 } else {
   read_sdc $::env(ABSTRACT_SDC)
   source $::env(ABSTRACT_RC)
