@@ -34,7 +34,7 @@ if {![dict size $fillers]} {
 remove_fillers
 
 set rcx $::env(ECO_RCX)
-extract_parasitics -ext_model_file $rcx
+extract_parasitics -for_timing -ext_model_file $rcx
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_routed_timing -extract_args "-ext_model_file $rcx" -setup_margin 5 -hold_margin 5
@@ -42,7 +42,7 @@ repair_routed_timing -extract_args "-ext_model_file $rcx" -setup_margin 5 -hold_
 filler_placement [dict keys $fillers]
 check_placement
 global_connect
-extract_parasitics -ext_model_file $rcx
+extract_parasitics -for_timing -ext_model_file $rcx
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
