@@ -866,6 +866,7 @@ module osd_tb
       check_boxes('{0, 1, 2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16}, 4);
 
       render_under_reads();
+      crossbar_contention();
     endtask
 
     // Eight lanes write while a frame of nine stacked boxes reads one word a
@@ -926,6 +927,72 @@ module osd_tb
       foreach (targets[k])
         take_image_to(LIVE_127, targets[k]);
       check_boxes(targets, 4);
+    endtask
+
+    // Bars over the even word columns of a box, from edges at x = 16k that
+    // alternate +1 and -1 over every subscanline. Neighbouring overlay words
+    // then differ in all 64 bits.
+    function logic [71:0] bar_beat(input int box, input int edge_number);
+      logic [63:0] segment;
+      segment = {24'(16 * edge_number) << 14, 22'd0, 7'd0, 7'(4 * box_lines(box) - 1),
+                 1'(edge_number % 2 == 0), 3'b000};
+      return {1'b0, 1'(edge_number == 0), 1'b0, 5'(box), segment};
+    endfunction
+
+    // An edge on subscanline 0 only, at x = 511 + 63/64, adds 1 to pixel 511
+    // or takes 1 away. Sent with alternating winding, a run of them leaves
+    // coverage 0 there and only lengthens line 0.
+    function logic [71:0] padding_beat(input int box, input int number);
+      logic [63:0] segment;
+      segment = {24'h7F_FF00, 22'd0, 7'd0, 7'd0, 1'(number % 2 == 0), 3'b000};
+      return {1'b0, 1'b0, 1'b0, 5'(box), segment};
+    endfunction
+
+    task take_bars(input int box);
+      for (int index = 0; index < LINE_WORDS * box_lines(box); index++)
+        u_score.load_word(box, index, (index % 2 == 0) ? '1 : '0);
+      u_score.set_known(box, 1);
+    endtask
+
+    // Lanes that resolve in the same clocks send their words to the same slice
+    // of the write crossbar together, so most of them wait there while their
+    // next words arrive behind. Each lane takes line 0's bars and, lane k of n,
+    // n - 1 - k padding edges, and then the last beats come one a clock in lane
+    // order. Line 0 costs 2N + 128, so the lane that ends pass 0 one clock
+    // later has one edge fewer and every lane starts its resolve in the same
+    // clock.
+    task render_aligned(input int targets[$]);
+      localparam int BAR_EDGES = 32;
+      logic [71:0] word;
+      foreach (targets[k]) begin
+        for (int edge_number = 0; edge_number < BAR_EDGES - 1; edge_number++)
+          void'(u_seg.push(bar_beat(targets[k], edge_number)));
+        for (int number = 0; number < targets.size() - 1 - k; number++)
+          void'(u_seg.push(padding_beat(targets[k], number)));
+        u_score.set_known(targets[k], 0);
+      end
+      wait_seg_idle();
+      repeat (64) @(negedge clk);
+      foreach (targets[k]) begin
+        word = bar_beat(targets[k], BAR_EDGES - 1);
+        word[69] = 1'b1;
+        void'(u_seg.push(word));
+      end
+      wait_lanes_idle();
+      expect_error('0);
+      foreach (targets[k])
+        take_bars(targets[k]);
+    endtask
+
+    // Each slice's arbiter serves the lanes above its last winner first. With
+    // all eight lanes aligned, lanes 4 to 7 are served last and wait. Four
+    // aligned lanes then leave lane 3 as the last winner everywhere, so in the
+    // next eight-lane round lanes 0 to 3 wait instead.
+    task crossbar_contention();
+      render_aligned('{8, 9, 10, 11, 12, 13, 14, 15});
+      render_aligned('{0, 1, 2, 3});
+      render_aligned('{0, 1, 2, 3, 4, 5, 6, 7});
+      check_boxes('{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15}, 4);
     endtask
 
     // ------------------------------------------------------------------
