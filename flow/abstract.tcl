@@ -63,8 +63,48 @@ if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) eq "routed"}
   set_clock_latency -source 0 [all_clocks]
 }
 
-write_timing_model -library_name $::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER) \
-  $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER).lib
+set view $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER).lib
+write_timing_model -library_name $::env(ABSTRACT_NAME)_$::env(ABSTRACT_CORNER) $view
+
+# Minimum period of each clock pin
+# The model takes it from the worst internal path with no clock reconvergence
+# pessimism removed, about 40 ps above the block's own figure at SS on the
+# routed slice. The block's timer figure, with that credit and the clock
+# uncertainty, replaces it.
+sta::with_output_to_variable periods {report_clock_min_period}
+set file [open $view]
+set text [read $file]
+close $file
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {![regexp "$name period_min = (\\S+)" $periods -> period]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set pin [get_full_name $source]
+    set start [string first "pin(\"$pin\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    set check [string first "timing_type : minimum_period;" $text $start]
+    if {$check < 0 || $check > $end} {
+      continue
+    }
+    foreach edge {rise_constraint fall_constraint} {
+      set at [string first $edge $text $check]
+      regexp -start $at -indices {values\("([^"]*)"\)} $text -> old
+      puts "abstract: minimum period of $pin, $edge: [string range $text {*}$old] -> $period"
+      set text [string replace $text {*}$old $period]
+    }
+  }
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(ABSTRACT_NAME).lef
 }
