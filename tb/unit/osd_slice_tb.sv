@@ -947,6 +947,45 @@ module osd_slice_tb;
     finish_checked("labels back to back", drops);
   endtask
 
+  // A first beat that reaches the lane while it renders is lost with one
+  // lane_overflow pulse, and the label in progress ends as usual. The beat is
+  // sent on the last lines of that label, after its last beat, and a label
+  // sent later must find the lane as if the beat had never come.
+  task automatic lost_beat_test();
+    logic [63:0] first_beats [$];
+    logic [63:0] next_beats [$];
+    int          drops;
+    int          waited;
+    wr_release_percent = 80;
+    random_shapes(first_beats, 6, 28);
+    drops = expect_label(5'd12, first_beats);
+    stream_beats(5'd12, first_beats, 0);
+
+    waited = 0;
+    while (expect_addr.size() > 64 && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (lane_busy !== 1'b1) begin
+      fail("lane_busy low before the lost beat");
+    end
+    if (seg_credits == 0) begin
+      fail("no segment credit for the lost beat");
+    end
+    seg_valid = 1'b1;
+    seg_data = segment_q(200 << 14, 1 << 12, 2, 60, 1'b1);
+    seg_box = 5'd7;
+    seg_last = 1'b0;
+    @(negedge clk);
+    seg_valid = 1'b0;
+    finish_checked("label with a beat lost on its last lines", drops + 1);
+
+    random_shapes(next_beats, 5, 32);
+    drops = expect_label(5'd16, next_beats);
+    stream_beats(5'd16, next_beats, 0);
+    finish_checked("label after the lost beat", drops);
+  endtask
+
   // A label sent while the lane clears after reset starts on its own box.
   task automatic clear_label_test();
     logic [63:0] beats [$];
@@ -1005,6 +1044,7 @@ module osd_slice_tb;
     wait (checked_labels_start === 1'b1);
     short_edges_test(5'($urandom_range(17)));
     back_to_back_test();
+    lost_beat_test();
     checked_labels_done = 1'b1;
   end
 
