@@ -19,8 +19,8 @@ Input        Requirement
 ``clk``      1.125 GHz (888.8 ps) in functional mode, 100 MHz in scan shift
 ``pclk``     100 MHz (10 ns), asynchronous to ``clk`` in functional mode. In scan shift
              it comes from the same tester clock as ``clk``, in phase. Its period must
-             not exceed 30 ns, so that the shortest core reset (36.4 ns) always holds a
-             ``pclk`` edge with margin and the bridge sees it
+             not exceed 20 ns, so that the bridge sees the shortest core reset
+             (36.4 ns) before the core takes another write
 ``rst_n``    active low, any length, may be asserted asynchronously. ``clk`` must run
              while it is asserted for the ports to go quiet, and from its release on
 ``presetn``  active low, any length, may be asserted asynchronously. ``pclk`` must run

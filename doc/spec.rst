@@ -163,6 +163,10 @@ it shows the true core state in the first ``pclk`` cycle after ``presetn`` is
 released. The stretch lasts at least 41 core clocks (36.4 ns), more than three ``pclk`` periods,
 so this synchronizer never misses a core reset. The bridge's state, PREADY and
 PSLVERR depend only on that synchronized level and on ``pclk`` registers.
+The ``pclk`` period must not exceed 20 ns. From 22 ns on, the synchronizer can
+show the shortest core reset two ``pclk`` edges late, after the core has left
+it and taken the bridge's next write, which then lands although its access ends
+with PSLVERR (unit testbench of the bridge, run at 10, 15, 20, 22 and 30 ns).
 
 The top-level ports stop transfers from the third ``clk`` edge after ``rst_n``
 falls (``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). A beat

@@ -662,6 +662,99 @@ module osd_apb_tb;
     pclk_half = 5.0;
   endtask
 
+  // APB clock at 20 ns, the slowest period the integration notes allow, with
+  // the shortest core reset (a one-clock rst_n pulse). The reset must reach the
+  // bridge at every phase of an access, or a read waits for an acknowledge
+  // that never comes and a cut write lands behind a PSLVERR. +pclk_limit_ns
+  // runs the same test at another period (22 ns and slower fail).
+  task automatic test_apb_clock_limit();
+    real         period;
+    real         recover;
+    int          errors;
+    logic [31:0] values [6];
+    period = 20.0;
+    void'($value$plusargs("pclk_limit_ns=%f", period));
+    recover = 60.0 + 6.0 * period;
+    $display("test APB clock at %0.1f ns", period);
+    @(posedge pclk);
+    pclk_half = period / 2.0;
+
+    // register writes and reads
+    for (int i = 0; i < 6; i++) begin
+      values[i] = $urandom;
+      write_ok(box_addr(12 + i, 2), values[i]);
+    end
+    read_check(ADDR_ID, 32'h4F53_4401);
+    for (int i = 0; i < 6; i++)
+      read_check(box_addr(12 + i, 2), values[i] & 32'h3FFF_FFFF);
+
+    // reads cut by the shortest core reset, at 32 phases over eight periods
+    errors = 0;
+    for (int step = 0; step < 32; step++) begin
+      logic [31:0] rdata;
+      bit slverr;
+      bit done;
+      real delay;
+      int failures_before;
+      failures_before = failures;
+      delay = 0.7 + 0.25 * period * step;
+      fork
+        apb_access(0, ADDR_ID, 32'h0, rdata, slverr, done);
+        begin
+          #(delay);
+          rst_n = 1'b0;
+          #(CLK_PERIOD);
+          rst_n = 1'b1;
+        end
+      join
+      if (!done)
+        fail($sformatf("read cut at %0.1f ns did not end", delay));
+      else if (!slverr && rdata !== 32'h4F53_4401)
+        fail($sformatf("read cut at %0.1f ns ended without PSLVERR with %h", delay, rdata));
+      errors += slverr;
+      #(recover);
+      read_check(ADDR_ID, 32'h4F53_4401);
+      read_check(box_addr(12 + step % 6, 2), 32'h0);
+      if (failures != failures_before)
+        break;
+    end
+    $display("  %0d of 32 reads ended with PSLVERR", errors);
+
+    // writes cut by the shortest core reset, at 16 phases over eight periods
+    errors = 0;
+    for (int step = 0; step < 16; step++) begin
+      logic [31:0] rdata;
+      bit slverr;
+      bit done;
+      real delay;
+      int box;
+      int failures_before;
+      failures_before = failures;
+      box = 12 + step % 6;
+      delay = 1.3 + 0.5 * period * step;
+      fork
+        apb_access(1, box_addr(box, 2), 32'h0BAD_0000 + step, rdata, slverr, done);
+        begin
+          #(delay);
+          guard_box = box;
+          guard_armed = 1;
+          rst_n = 1'b0;
+          #(CLK_PERIOD);
+          rst_n = 1'b1;
+        end
+      join
+      errors += slverr;
+      #(recover);
+      check_interrupted(box, 32'h0BAD_0000 + step, slverr, done);
+      write_ok(box_addr(box, 2), 32'h0);
+      if (failures != failures_before)
+        break;
+    end
+    $display("  %0d of 16 writes ended with PSLVERR", errors);
+    @(posedge pclk);
+    pclk_half = 5.0;
+  endtask
+
   // Core clock at 10 ns as in shift mode, then at 25 ns: the ack of one
   // access is still high when the next one arrives, and no read may take
   // the data of the access before.
@@ -703,6 +796,7 @@ module osd_apb_tb;
     test_presetn_during_write();
     test_both_resets();
     test_slow_apb_clock();
+    test_apb_clock_limit();
     test_slow_core_clock(5.0);
     test_slow_core_clock(12.5);
     read_check(ADDR_ID, 32'h4F53_4401);
