@@ -198,9 +198,14 @@ synchronizer.
        shortest core reset, and the bridge then waited for an acknowledge
        forever.
      - moderate
-     - ``pclk`` is specified at 100 MHz, and its period must not exceed
-       30 ns. The 41-clock reset holds a ``pclk`` edge with margin.
-     - the integration notes state the limit; no test runs ``pclk`` at 30 ns
+     - ``pclk`` is specified at 100 MHz. A test at the first stated limit,
+       30 ns, found a second fault: the bridge can see the shortest core
+       reset two ``pclk`` edges late, after the core has taken its next
+       write, which then lands behind a PSLVERR. That test fails at 22 and
+       30 ns and passes at 10, 15 and 20 ns, so the limit is now 20 ns, twice
+       the specified period.
+     - ``osd_apb_tb.sv`` (``pclk`` at 20 ns, reads and writes cut at every
+       phase; ``+pclk_limit_ns``)
    * - C-3
      - Eight labels that each start 38 segments on one line in the same
        clocks need 304 beats of the one-beat-a-clock stream within about 38
@@ -262,10 +267,13 @@ code.
      - The slices' timing views read paths out of a slice up to 50 ps better
        than flat timing of both netlists.
      - moderate
-     - The flow times the slices' arcs at a late derate of 1.15; flat
-       timing is part of ``make signoff``. The cause inside the views was
-       not traced.
-     - ``make flat-timing``
+     - Traced to the view script, which wrote the views before the timer
+       had the extracted wires, so every arc carried pin loads alone (arcs
+       out of a slice 49 ps short at the median, input pins 0.5 fF where
+       7.6 fF is real). The views are now written after the extraction is
+       read back as SPEF, the script stops if a loaded driver has no wires,
+       and the flow's late derate on the slices' arcs is gone.
+     - ``flow/abstract.tcl``, ``make flat-timing``
    * - P-4
      - Chain 15 changed from the core clock to the APB clock with no lockup
        latch.
