@@ -5,19 +5,19 @@ gazipur_osd,bench_idle_start_ns,7771.8
 gazipur_osd,bench_line_bound_pct,100
 gazipur_osd,bench_workload_ns,17323.7
 gazipur_osd,bench_workload_start_ns,12591
-gazipur_osd,cell_area_um2,12856.3
+gazipur_osd,cell_area_um2,12164.1
 gazipur_osd,core_area_um2,222233
 gazipur_osd,die_area_um2,224277
 gazipur_osd,excepted_endpoints,212
 gazipur_osd,exceptions,11
-gazipur_osd,hold_slack_ns,0.007421
+gazipur_osd,hold_slack_ns,0.007422
 gazipur_osd,max_delays_ns,10.8888
 gazipur_osd,period_ns,0.8888
-gazipur_osd,power_mw,18.7193
-gazipur_osd,setup_slack_ns,0.008521
+gazipur_osd,power_mw,331.991
+gazipur_osd,setup_slack_ns,0.025178
 gazipur_osd,synth_cells,50967
 gazipur_osd,timed_endpoints,66288
-gazipur_osd,wire_length_um,801334
+gazipur_osd,wire_length_um,776546
 osd_slice,bench_cycles,5329
 osd_slice,bench_idle_end_ns,11323.8
 osd_slice,bench_idle_start_ns,7771.8

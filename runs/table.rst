@@ -597,3 +597,39 @@ top's own registers at SS.
      - 24,181
      - 29.2
      - 632.3
+   * - views written on extracted wires, no slice derate (``top-views.rst``)
+     - tree
+     - 3.6
+     - 0.0
+     - 6.1
+     -
+     -
+     - 68,984
+     - 11,376.8
+     - 10,773
+     - 21.0
+     - 576.6
+   * - the same
+     - global route
+     - 18.9
+     - 0.0
+     - 2.7
+     - 5
+     -
+     - 83,529
+     - 12,552.8
+     - 15,603
+     - 57.8
+     - 624.2
+   * - the same, routed (the ECO changed nothing; final)
+     - routed
+     - 10.9
+     - 0.0
+     - 7.1
+     - 5
+     - 0
+     - 83,529
+     - 12,552.8
+     - 15,603
+     - 30.4
+     - 572.0

@@ -71,3 +71,59 @@ Survivors of the mutation check, each still wanting a better test:
       power only)
 101   one bit of the crossbar's entry-data load condition held at 1
 ====  ======================================================================
+
+Whole run on the rebuilt top
+----------------------------
+
+Once the slice's views were written on extracted wires and the top was
+built again on them (``runs/top-views.rst``), the top's whole run, drc
+included, was repeated with ``--record`` at 10 jobs. A first attempt
+failed only ``slack``, at the slices' clock pins::
+
+  FAIL  slack        41 of 42 items passed, 225 s
+        fail min_period/func/SS: -0.02677 ns (at least 0), u_slice_0/clk; 8 of 8 endpoints miss, by 0.2142 ns in all
+
+The views now carry the slice's own minimum period, and the top was built
+again on them, with the same figures at every stage. The second run passed
+every check::
+
+  signoff run signoff/gazipur_osd.toml -j 10 --record
+
+  PASS  slack        42 of 42 items passed, 233 s
+  PASS  power        4 of 4 items passed, 570 s
+        note: each osd_slice counts with the 39.23 mW of its own run
+  PASS  ir           2 of 2 items passed, 874 s
+  PASS  routing      6 of 6 items passed, 1029 s
+  PASS  mutants      2 of 2 items passed, 1470 s
+  PASS  drc          3 of 3 items passed, 2643 s
+        note: the deck ran on 459 of the die's 2295 windows; --seed draws others
+        note: 304611 markers lie in 16 rules that stock blocks break too, and are not judged
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS gazipur_osd: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+============================  =================================  ==========
+Figure                        Value                              Limit
+============================  =================================  ==========
+setup slack, func             +25.2 ps SS, +137.4 ps TT, +185.9  >= 0
+                              ps FF
+hold slack, func              +9.6 ps SS, +8.9 ps TT, +7.4 ps    >= 0
+                              FF
+setup, hold slack, shift      +4.06 ns SS, +7.4 ps FF            >= 0
+IR drop                       1.996% VDD (13.97 mV), 1.71% VSS   2.0%
+power at TT                   332.0 mW (slices 313.8 mW)
+cells, placed                 83,529
+mutants caught                27 of 30, 19 of 20 in control      26 of 30,
+                                                                 14 of 20
+============================  =================================  ==========
+
+The drc check of the earlier layout (``a586b23``) had also passed on its own
+run (``--only drc``, 2,684 s), before the rebuild.
+
+Mutant 101 now falls to the lanes run's bar labels. Of the four that
+survive, 25 and 97 only keep a clock gate open while the unit is idle, which
+no port can show. For 16, ``psel_q`` is read only together with
+``penable_q``, which shares its reset and loads on the same edges, so its
+reset value never reaches an output. For 21, an argument over the write-back
+indices finds no reachable case, and a monitor on the condition saw no hit
+in any run; a formal proof was stopped undecided after 131 frames, so
+neither is proved.
