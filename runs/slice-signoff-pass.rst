@@ -85,3 +85,36 @@ compared against ``runs/signoff.csv``::
 
 A clean clone of ``a586b23`` gave the same verdict through ``make signoff``.
 
+
+A first beat during rendering
+-----------------------------
+
+The slice's testbench now sends one first beat while the lane renders the
+last lines of a label, after that label's last beat. The interface says the
+beat is lost with one ``lane_overflow`` pulse; the testbench checks that
+pulse, the label in progress word by word, and a later label. It catches
+number 104, whose lane never lets ``lane_busy`` fall after such a beat
+("lane_busy did not fall", "32 words never written").
+
+The whole run of ``make signoff`` in a clean clone of ``77778da``, on a
+slice rebuilt to the same DEF and netlist, passed again with the record
+compared::
+
+  PASS  mutants      2 of 2 items passed, 969 s
+        note: all: 86.7% by the design's own bench alone, which is what binds at a release
+        note: survivor 12 (all): rtl/lib/osd_rf_128x64.sv:12: u_lane.u_accum_a.clk inverted at pin wclk of u_lane.u_accum_rf_a.u_macro
+        note: survivor 13 (all): rtl/slice/osd_lane.sv:363: u_lane.lane_active stuck at 1
+        note: survivor 32 (all): rtl/slice/osd_edge_stepper.sv:130: u_lane.u_edge_stepper.keep stuck at 1 in 's1_edge && keep', in the logic of u_lane.u_edge_stepper.wb_valid
+        note: control: 90.0% by the design's own bench alone, which is what binds at a release
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS osd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+With both benches 27 of 30 and 20 of 20 are caught. For 12 and 32, the slice
+was run beside a mutated copy with every output compared in every clock,
+over about 360 labels of up to 400 segments with overflows and resets, in a
+harness kept outside the project, and no difference showed. By our reading,
+forwarding already keeps any read from the word written in the same clock,
+so copy A's early write only differs while the lane's clock is stopped
+with its last clear writes pending, and those complete before any read; and
+an edge written back after it retires is overwritten before it is read or
+lies past the count. Neither is proved. Number 13 changes power only.
