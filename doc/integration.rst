@@ -93,7 +93,8 @@ View              Contents
 GDS               the block with both levels merged
 LEF               abstract with pins, supply pins and obstructions
 Liberty           timing views at the slow, fast and typical corners, each written
-                  in a session of its own and without port drivers
+                  in a session of its own, on extracted wires and without port
+                  drivers; each clock pin's minimum period is the block's own
 netlist           Verilog of the top, and of ``osd_slice``, which it instances
                   eight times; scan stitched
 SPEF              extracted parasitics of the top and of one slice (read for each
