@@ -127,3 +127,26 @@ reset value never reaches an output. For 21, an argument over the write-back
 indices finds no reachable case, and a monitor on the condition saw no hit
 in any run; a formal proof was stopped undecided after 131 frames, so
 neither is proved.
+
+The same check in a clean clone
+-------------------------------
+
+``make signoff SIGNOFF_THREADS=8`` in a clean clone of ``77778da`` rebuilt
+both levels to the same final netlists and DEFs. The top's run there failed
+only ``record``, since the clone's ``runs/signoff.csv`` still held the
+figures of the layout before the views were mended::
+
+  FAIL  record       18 of 21 items passed, 0 s
+        fail cell_area_um2: 12164, recorded as 12856 (within 257)
+        fail power_mw: 331.99, recorded as 18.719 (within 0.374)
+        fail wire_length_um: 7.7655e+05, recorded as 8.0133e+05 (within 1.6e+04)
+
+After pulling ``08b9f4a``, which holds the new record and otherwise changes
+only documents, the top's run in that clone passed with every figure
+compared::
+
+  signoff run signoff/gazipur_osd.toml -j 12
+
+  PASS  drc          3 of 3 items passed, 2156 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS gazipur_osd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
