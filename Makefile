@@ -18,7 +18,7 @@ TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice \
-  cts-top grt-top route-top eco-top final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad
+  cts-top grt-top route-top eco-top final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad check-restitch
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -112,7 +112,7 @@ check-slice: place-slice
 
 # Clock tree, memories on it, port budgets, repair at both corners
 cts-slice: place-slice
-	$(call stage,slice-cts,$(BUILD)/stamps/slice-place, \
+	$(call stage,slice-cts,$(BUILD)/stamps/slice-place flow/scan_restitch.tcl, \
 	  $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc, \
 	  $(call flow,osd_slice,cts,$(CTS_STEPS)))
 	$(call stage,slice-cts-report,$(BUILD)/stamps/slice-cts flow/report_stage.tcl, \
@@ -235,7 +235,7 @@ place-top: synth-top abstract-slice
 TOP_LOGS := $(TOP)/orfs/logs/asap7/gazipur_osd/base
 cts-top: place-top
 	$(call stage,top-cts,$(BUILD)/stamps/top-place flow/gazipur_osd/clock_tree.tcl \
-	  flow/gazipur_osd/after_tree.tcl flow/port_buffers.tcl, \
+	  flow/gazipur_osd/after_tree.tcl flow/scan_restitch.tcl flow/port_buffers.tcl, \
 	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc, \
 	  $(call flow,gazipur_osd,cts,$(CTS_STEPS)))
 	$(call stage,top-cts-report,$(BUILD)/stamps/top-cts flow/report_stage.tcl, \
@@ -388,6 +388,13 @@ flat-timing-bad:
 
 # The floorplan check must pass on the layout and fail on a copy with one
 # slice pin moved off the spine edge.
+# The scan reorder after the tree, on a database with one scan input moved
+# onto another's net: it must stop
+check-restitch: cts-slice
+	RESTITCH_ODB=$(SLICE_RESULTS)/4_cts.odb PROJECT_DIR=$(CURDIR) \
+	  $(PNR_TOOL) -exit flow/scan_restitch_bad.tcl > $(SLICE)/logs/restitch_bad.log 2>&1; \
+	  status=$$?; grep -E '^(bad input|scan restitch)' $(SLICE)/logs/restitch_bad.log; test $$status -eq 0
+
 check-floorplan:
 	python3 scripts/check_floorplan.py --level osd_slice --def $(SLICE)/placed.def \
 	  --floorplan $(SLICE)/floorplan/floorplan.json --config flow/osd_slice/config.mk

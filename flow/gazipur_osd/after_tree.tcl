@@ -1,4 +1,7 @@
-# After the clock tree: port budgets against the tree, repair at both corners
+# After the clock tree: scan chains reordered by leaf, port budgets against
+# the tree, repair at both corners
+
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 
 # The budgets count from a register near the mean arrival (-reference_pin),
 # so they follow the tree through the repairs below.

@@ -1,4 +1,5 @@
-# After the clock tree: memories on the register tree, port budgets, repair
+# After the clock tree: memories on the register tree, scan chains by leaf,
+# port budgets, repair
 
 set block [ord::get_db_block]
 
@@ -97,6 +98,9 @@ dict for {inst_name pins} $memories {
 }
 global_connect
 detailed_placement
+
+# Scan chains reordered by clock leaf
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
 
 # Port budgets against the built tree
 # The budgets count from a register near the mean arrival (-reference_pin),
