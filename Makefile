@@ -132,9 +132,9 @@ route-slice: cts-slice
 
 # Final database, its DEF and netlist, the GDS and a picture
 final-slice: route-slice
-	$(call stage,slice-final,$(BUILD)/stamps/slice-route, \
+	$(call stage,slice-final,$(BUILD)/stamps/slice-route flow/gds_dates.py, \
 	  $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.gds, \
-	  $(call flow,osd_slice,final,$(FINAL_STEPS)))
+	  $(call flow,osd_slice,final,$(FINAL_STEPS)) && python3 flow/gds_dates.py $(SLICE_RESULTS)/6_final.gds)
 	$(call stage,slice-final-report,$(BUILD)/stamps/slice-final flow/report_stage.tcl flow/picture.tcl, \
 	  $(SLICE)/reports/final/summary.txt $(SLICE)/routed.png, \
 	  $(call stage_report,osd_slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE)/reports/final,extracted,$(SLICE_LOGS)/5_1_grt.log $(SLICE_LOGS)/5_2_route.log); \
@@ -283,9 +283,9 @@ eco-top: route-top
 
 # Final database, DEF, netlist, and the GDS with the slices' layout merged in
 final-top: eco-top final-slice
-	$(call stage,top-final,$(BUILD)/stamps/top-eco $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl, \
+	$(call stage,top-final,$(BUILD)/stamps/top-eco $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl flow/gds_dates.py, \
 	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds, \
-	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)))
+	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)) && python3 flow/gds_dates.py $(TOP_RESULTS)/6_final.gds)
 	$(call stage,top-final-report,$(BUILD)/stamps/top-final flow/report_stage.tcl flow/picture.tcl, \
 	  $(TOP)/reports/final/summary.txt $(TOP)/routed.png, \
 	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/6_final.odb,$(TOP)/reports/final,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk); \

@@ -28,6 +28,8 @@ STEPS = [
     ("early sign-off gazipur_osd",
      f"signoff run signoff/gazipur_osd.toml --early build/gazipur_osd/placed.def -j {THREADS} --out build/signoff/ci_top_early"),
     ("own checks: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
+    ("flow scripts on bad inputs: scan reorder after the slice's tree, GDS dates",
+     f"make check-restitch THREADS={THREADS} && python3 tests/fixtures/gds_dates_test.py"),
 ]
 
 
