@@ -30,6 +30,8 @@ STEPS = [
     ("own checks: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
     ("flow scripts on bad inputs: scan reorder after the slice's tree, GDS dates",
      f"make check-restitch THREADS={THREADS} && python3 tests/fixtures/gds_dates_test.py"),
+    ("proof that a surviving mutant of the APB bridge changes no output, with a control told apart",
+     "python3 tests/formal/prove_bridge.py --work build/formal"),
 ]
 
 
