@@ -284,8 +284,12 @@ code.
      - The top's M8 and M9 mesh (1.6 um every 21.6 um) gave 4.46% of drop at
        the slices against the top's 2.0%.
      - major
-     - 2 um straps every 6 um on both layers. Sign-off reads 1.996% on VDD and 1.71% on VSS, within the 2.0% with almost no margin.
-     - sign-off's ``ir`` check
+     - 2 um straps every 6 um on both layers. Sign-off then read 1.995% on
+       VDD and 1.70% on VSS, within the 2.0% with almost no margin; most of
+       the rest lay along the slices' M6 pins between M7 straps 10.8 um
+       apart. The M7 straps over the slices now stand every 5.4 um: 1.52%
+       on VDD and 1.19% on VSS.
+     - sign-off's ``ir`` check (``runs/top-mesh-over-slices.rst``)
    * - P-6
      - A lane loses the first beat of a label that reaches it before the
        last label ends, with a ``lane_overflow`` pulse. The intake never
@@ -298,7 +302,10 @@ code.
      - A quarter of the routed top's cells are hold buffers, most on scan
        inputs stitched by place across clock leaves.
      - minor
-     - No fix yet. Of consecutive flops on the top's chains, 59% lie on
-       different leaves; stitching by leaf after the tree would remove
-       many of these buffers.
-     - top stage reports
+     - Of consecutive flops on the top's chains, 59% lay on different
+       leaves. The chains are now ordered again by leaf after the tree, at
+       both levels: links across leaves 9,194 to 935 at the top; hold
+       buffers 15,603 to 8,448 at the top and 4,570 to 3,454 in the slice.
+       Most of the top's remaining ones sit on short data paths between
+       leaves.
+     - top stage reports, ``runs/scan-by-leaf.rst``, ``make check-restitch``

@@ -440,6 +440,30 @@ pins.
      - 4,570
      - 23.3
      - 303.2
+   * - scan chains by clock leaf (``scan-by-leaf.rst``)
+     - tree
+     - 14.3
+     - 0.0
+     - 10.8
+     -
+     -
+     - 34,303
+     - 5,419.4
+     - 2,749
+     - 13.5
+     - 316.6
+   * - the same
+     - routed
+     - 23.7
+     - 0.0
+     - 11.1
+     - 80
+     - 0
+     - 34,947
+     - 5,493.6
+     - 3,454
+     - 23.4
+     - 302.7
 
 Top after the clock tree
 ------------------------
@@ -621,7 +645,7 @@ top's own registers at SS.
      - 15,603
      - 57.8
      - 624.2
-   * - the same, routed (the ECO changed nothing; final)
+   * - the same, routed (the ECO changed nothing; final at ``49b1b0a``)
      - routed
      - 10.9
      - 0.0
@@ -633,3 +657,63 @@ top's own registers at SS.
      - 15,603
      - 30.4
      - 572.0
+   * - scan chains by clock leaf, on the new slice's views (``scan-by-leaf.rst``)
+     - tree
+     - 1.0
+     - 0.0
+     - 8.0
+     -
+     -
+     - 63,805
+     - 10,965.8
+     - 5,628
+     - 16.7
+     - 622.7
+   * - the same
+     - global route
+     - 19.7
+     - 0.0
+     - 9.7
+     - 43
+     -
+     - 76,623
+     - 11,973.4
+     - 8,448
+     - 54.0
+     - 664.8
+   * - the same, routed (the ECO changed nothing)
+     - routed
+     - 26.7
+     - 0.0
+     - 9.8
+     - 43
+     - 0
+     - 76,623
+     - 11,973.4
+     - 8,448
+     - 35.9
+     - 616.5
+   * - M7 straps every 5.4 um over the slices (``top-mesh-over-slices.rst``); same tree
+     - global route
+     - 12.9
+     - 0.0
+     - 9.7
+     - 34
+     -
+     - 76,711
+     - 11,982.1
+     - 8,465
+     - 53.7
+     - 665.8
+   * - the same, routed (the ECO changed nothing; final)
+     - routed
+     - 20.5
+     - 0.0
+     - 10.0
+     - 34
+     - 0
+     - 76,711
+     - 11,982.1
+     - 8,465
+     - 30.7
+     - 615.7
