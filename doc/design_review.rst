@@ -305,7 +305,8 @@ code.
      - Of consecutive flops on the top's chains, 59% lay on different
        leaves. The chains are now ordered again by leaf after the tree, at
        both levels: links across leaves 9,194 to 935 at the top; hold
-       buffers 15,603 to 8,448 at the top and 4,570 to 3,454 in the slice.
+       buffers 15,603 to 8,465 at the top (final layout) and 4,570 to 3,454 in
+       the slice.
        Most of the top's remaining ones sit on short data paths between
        leaves.
      - top stage reports, ``runs/scan-by-leaf.rst``, ``make check-restitch``

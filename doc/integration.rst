@@ -81,7 +81,10 @@ the top's grid and 1.0% within each slice, measured from the M9 pins. We
 assume a bump of each rail every 50 um over the block, each on a 16 um pad.
 The SoC's own drop to the bumps comes on top of the block's 3% and is the
 chip team's to budget. A coarser bump pitch needs a new drop analysis of the
-top.
+top. With those bumps, the sign-off run of the final layout read 1.52% on
+VDD and 1.19% on VSS at the top, worst at the slices, and 0.57% within a
+slice, at 331.4 mW for the block at TT on the workload
+(``runs/top-mesh-over-slices.rst``).
 
 
 Hand-off views
