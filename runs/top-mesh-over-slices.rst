@@ -99,3 +99,28 @@ Survivors of the top's mutation check are those of earlier runs: 16, 21,
 25 and 97 (``top-signoff.rst``). Number 16 is now proved to change no
 output of the bridge by ``tests/formal/prove_bridge.py``, outside the
 sign-off command.
+
+The same in a clean clone
+-------------------------
+
+``make signoff SIGNOFF_THREADS=10`` in a clean clone of ``7d6a51d``, with an
+empty build folder, beside a CI run, about 1 hour 50 minutes. Both levels'
+GDS files came out with the same checksums as those judged above (slice
+``b271528b...``, top ``10f35864...``), and both runs compared their figures
+with ``runs/signoff.csv``::
+
+  SIGNOFF PASS osd_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  PASS  drc          3 of 3 items passed, 2750 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS gazipur_osd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+  check_flat_timing PASS       (func setup +12.5 ps SS, hold +6.1 ps SS, +8.7 ps FF)
+  check_scan_shift PASS
+  check_reset PASS
+  check_read_latency PASS      (6 cycles)
+  check_slvt PASS              (slice 4.2%, top 5.5%)
+  check_power_ratio PASS       (3.02%)
+  signoff/pending: no rows
+
+CI (``.ci/run``, 12 steps) passed in another clean clone of ``7d6a51d`` with
+an empty ``HOME``.
