@@ -61,8 +61,11 @@ scan, func mode    south   both        10%          the scan ports stand still
 Port locations
 --------------
 
-The die is 447.552 x 501.12 um (its width follows the synthesized slice), with a
-spine of 67.4 um running north to south down its middle. All 331 ports of video
+The die is 447.552 x 501.12 um (224,277 um2 in the layouts of ``e40ec66``),
+with a spine of 67.4 um running north to south down its middle. Its width
+follows the synthesized slice. The outline has been frozen since the RTL
+freeze, and the locked sign-off limits hold it as a goal of at most
+224,300 um2. All 331 ports of video
 in, the segment stream, APB, clocks, resets and scan are on the south edge,
 centred on the spine, and the 124 ports of video out are on the north edge
 within the spine. Pins are on M5 and M7. The LEF gives their exact places.

@@ -10,10 +10,12 @@ Design of the OSD System in a Video Format Conversion Chip*, sections 2.3.1 and
 2.3.3.
 
 The block is built in ASAP7 for 1.125 GHz (888.8 ps) at the slow corner (SS,
-0.63 V, 100 C). It has 96 SRAM macros and about 233,000 cells, against
-194,000 in the plan. Ports, formats,
-protocols and registers are specified in ``doc/interface.rst``. What the chip
-team must provide is in ``doc/integration.rst``.
+0.63 V, 100 C). It has 96 SRAM macros and 276,431 standard cells at
+synthesis, against 194,000 in the plan, and 356,287 once routed with its
+clock trees and hold buffers (``make signoff`` at ``7d6a51d``, section
+*Levels and units*). Ports, formats, protocols and registers are specified
+in ``doc/interface.rst``. What the chip team must provide is in
+``doc/integration.rst``.
 
 As an example, firmware draws "OSD" into box 3, which is 512 x 28 pixels. It
 flattens the outlines into segments, sorts them by start scanline and sends
@@ -37,8 +39,12 @@ one lane and eight overlay banks, so all 96 SRAMs are inside the slices. The
 plan gave 22,000 cells a slice and 18,000 at the top, 194,000 in all. The
 slice's split below is the planning estimate. Hold buffers on macro inputs,
 which can add about 5,000 cells a slice after clock tree synthesis, are not
-counted. Synthesis gives 28,146 cells a slice (7,146 registers) and 51,257 at
-the top (15,843 registers), as ``runs/table.rst`` records.
+counted. Synthesis of the frozen RTL (``a4436c0``) in ``make signoff`` at
+``7d6a51d`` gives 28,183 standard cells a slice (7,146 registers) and 50,967
+at the top (15,843 registers), 276,431 in all. The final layouts of that run,
+which are those of ``e40ec66``, hold 34,947 cells a slice and 76,711 at the
+top, 356,287 in all, of which 3,454 a slice and 8,465 at the top are hold
+buffers. These counts leave out taps, fillers and decaps.
 
 ===================================  ======  ==========================
 ``osd_slice`` unit                   Cells   Main storage
@@ -66,12 +72,13 @@ register file                       18 x 92 bits of box registers, flags, counte
 APB bridge, reset and scan control  handshake, synchronizers, stretch counter
 ==================================  ===========================================================
 
-The first synthesis (``runs/first-synthesis.rst``) gave the slice 22,417 cells
-(3,450 um2), close to the plan, and the top 49,870 cells (7,972 um2) with
-15,129 registers, almost three times the plan. Most of the top's registers are
-in the compositor (its word store, active box set, blend pipeline and video
-delay), then in the crossbar's buffers and the register file. The block is
-therefore near 8 x 22,900 + 49,900 = 233,000 cells rather than 194,000.
+The first synthesis (``runs/first-synthesis.rst``, ``f4277cd``) gave the slice
+22,417 cells (3,450 um2), close to the plan, and the top 49,870 cells
+(7,972 um2) with 15,129 registers, almost three times the plan. Most of the
+top's registers are in the compositor (its word store, active box set, blend
+pipeline and video delay), then in the crossbar's buffers and the register
+file. The block then came to about 8 x 22,900 + 49,900 = 233,000 cells. The
+frozen RTL gives 8 x 28,183 + 50,967 = 276,431 at synthesis.
 
 The lane takes ``CROSSINGS_PER_CLOCK`` (K) crossings a clock, and K = 2 is the
 only value this specification supports. Each accumulator copy is a 1R1W file
@@ -588,29 +595,48 @@ Slice
 A slice is landscape, with every pin on its spine edge. The sizes below are
 drawn for a slice in the west column, whose spine edge is its east side. The
 outline follows from the area at the starting utilization of 52%, counted as
-standard cells plus macros over the core:
+standard cells plus macros over the core. The synthesis of the frozen RTL
+(``make signoff`` at ``7d6a51d``) gives it as follows:
 
-* Standard cells: 22,000 cells at about 0.145 um2 each is 3,200 um2.
-* Core: (6,648 + 3,200) / 0.52 = 18,940 um2.
+* Standard cells: 28,183 cells of 4,254.9 um2 (0.151 um2 each), before taps,
+  scan swap and repair.
+* Core: (4,254.9 + 6,647.9) / 0.52 = 20,967 um2, the macros counted by their
+  outlines.
 * Height: the top's height of about 500 um holds four slices and three
   channels, which keeps a slice's die at 27 steps of 4.32 um (116.64 um). With
   a margin of 1.08 um all round, the core is 114.48 um high.
-* Width: 18,940 / 114.48 = 165.4 um. Rounded up to the die step of 1.728 um,
-  the die is 97 steps (167.62 um) and the core 165.46 um wide.
+* Width: 20,967 / 114.48 = 183.15 um of core, or 185.31 um of die with the
+  margins. Rounded up to the die step of 1.728 um, the die is 108 steps
+  (186.624 um) and the core 184.464 um wide.
 
-The die steps keep every layer's tracks and the rows of a slice in step with
-those of the top. The floorplan script repeats this arithmetic with the
-synthesized cell area and keeps the height at 27 steps:
+The die is therefore 186.624 x 116.64 um (21,768 um2) and the core
+184.464 x 114.48 um (21,117 um2), which the cells and macros fill to 51.6% at
+the start. This outline has been frozen since the RTL freeze, and the locked
+sign-off limits hold it as a goal of at most 21,800 um2 of die area.
 
-=========================  ==================  =======================
-Figure                     Plan                Synthesized (3,461 um2)
-=========================  ==================  =======================
-standard cells and macros  9,848 um2           10,109 um2
-core at 52%                18,940 um2          19,441 um2
-core                       165.46 x 114.48 um  170.64 x 114.48 um
-die                        167.62 x 116.64 um  172.80 x 116.64 um
-utilization                52.0%               51.8%
-=========================  ==================  =======================
+The die steps come from the placement grid and the routing tracks, so that a
+slice's rows and tracks meet the top's wherever the top places it. Across,
+1.728 um is the smallest length that holds whole numbers of sites (32 of
+54 nm) and of tracks on every vertical layer up to M7 (pitches of 36, 48 and
+64 nm). Up, 4.32 um holds 16 rows of 0.27 um and whole numbers of M4 and M8
+tracks (48 and 80 nm), but 67.5 tracks of M6 (64 nm). Slices 1, 3, 5 and 7
+stand an odd number of steps up, so their M6 tracks lie half a pitch off the
+top's. The top routes over the slices on M7 only, so this does no harm.
+
+The floorplan script repeats this arithmetic for each synthesis and keeps the
+height at 27 steps. The plan's 22,000 cells would have given a narrower die:
+
+=========================  ==================  ==========================
+Figure                     Plan                Synthesis at ``7d6a51d``
+=========================  ==================  ==========================
+standard cells             22,000, 3,200 um2   28,183, 4,254.9 um2
+standard cells and macros  9,848 um2           10,902.8 um2
+core at 52%                18,940 um2          20,967 um2
+core                       165.46 x 114.48 um  184.464 x 114.48 um
+die                        167.62 x 116.64 um  186.624 x 116.64 um
+die area                   19,551 um2          21,768 um2
+utilization                52.0%               51.6%
+=========================  ==================  ==========================
 
 The eight banks stand near the spine edge in four columns of two. Each column
 is 2 x 42 = 84 um high and leaves about 15 um above and below for the
@@ -633,19 +659,20 @@ Span from the spine edge           Width      Contents
 port strip                         10.8 um    315 port registers, clock gates, hold
                                               buffers on port inputs
 bank block                         97.12 um   banks, two channels, the gap
-lane logic                         32.0 um    engines, accumulator update, carry store,
+lane logic                         45.7 um    engines, accumulator update, carry store,
                                               resolve, input buffer
 lane memory strip                  30.76 um   four register files and their channel
 =================================  =========  ==========================================
 
-The widths are for the synthesized slice. The lane's cells (about 16,400, near
-2,400 um2) use the lane logic span, the lane channel and the rows above and
-below the lane memories, about 6,100 um2 in all, so they sit near 40%
-locally. The lane's ports are registered in the
-port strip and cross the bank block on M5 and M6 over the banks, which block
-M1 to M4 only. Every macro has a 1.08 um halo. The 315 slice pins are on M4
-along the 114.5 um spine edge, 0.36 um apart on average, grouped by port
-prefix with the clock pin at the middle.
+The widths are for the synthesized slice and fill its 184.46 um core. The
+lane's cells use the lane logic span, the lane channel and the rows above and
+below the lane memories. In the routed slice (``make signoff`` at
+``7d6a51d``) these rows, all those west of the bank block, hold 20,590 cells
+of 3,214 um2 (taps aside) in 7,388 um2, so they sit near 44% locally. The
+lane's ports are registered in the port strip and cross the bank block on M5
+and M6 over the banks, which block M1 to M4 only. Every macro has a 1.08 um
+halo. The 315 slice pins are on M4 along the 114.5 um spine edge, 0.36 um
+apart on average, grouped by port prefix with the clock pin at the middle.
 
 Top
 ~~~
@@ -656,8 +683,12 @@ edge faces the spine. The die is sized on the same steps:
 
 * Height: 4 x 116.64 + 3 x 8.64 (channels) + 2 x 4.32 (margins) = 501.12 um,
   116 steps. The channels between slices are 8.64 um, under the 10 um limit.
-* Width: 2 x 172.80 + 67.39 (spine) + 2 x 3.46 (margins) = 419.90 um,
-  243 steps (409.54 um with the planned slice).
+* Width: 2 x 186.624 + 67.39 (spine) + 2 x 3.456 (margins) = 447.55 um,
+  rounded up to 259 steps, 447.552 um (409.54 um with the planned slice).
+
+The die is therefore 447.552 x 501.12 um (224,277 um2). Like the slice's, this
+outline has been frozen since the RTL freeze, and the locked sign-off limits
+hold it as a goal of at most 224,300 um2 of die area.
 
 The spine width is set by its vertical wires. The busiest cut, just south of
 the centre, is crossed by the buses of four slices (about 232 wires each:
@@ -824,7 +855,7 @@ holds the budgets at every slice in both orientations, timed at SS for setup
 and FF for hold with the slices' views, whose arcs the flow derates to 1.15:
 
 =====  ===========  ==========================  ==========================
-Slice  Orientation  Setup slack in, out (ps)   Hold slack in, out (ps)
+Slice  Orientation  Setup slack in, out (ps)    Hold slack in, out (ps)
 =====  ===========  ==========================  ==========================
 0      R0           156.6, 124.2                60.9, 37.4
 1      R0           139.9, 69.9                 52.3, 32.6
