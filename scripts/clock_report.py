@@ -706,12 +706,14 @@ def write_tables(session, folder):
             handle.write("\t".join(cells) + "\n")
 
 
-def compare_lines(old, new):
-    """Groups whose mean or skew moved by 0.1 ps or more, and tree depths that changed."""
+def compare_lines(old, new, mode):
+    """Groups of one mode whose mean or skew moved by 0.1 ps or more, and tree depths that changed."""
     lines = [f"  {'session':<18} {'group':<44} {'old mean':>8} {'new mean':>8} {'change':>7} "
              f"{'old skew':>8} {'new skew':>8}"]
     same = 0
     for name, session in new["sessions"].items():
+        if session["mode"] != mode:
+            continue
         before = old.get("sessions", {}).get(name)
         if before is None:
             lines.append(f"  {name:<18} (not in the old report)")
@@ -733,7 +735,7 @@ def compare_lines(old, new):
                     key = f"view_latency_{edge}_ps"
                     lines.append(f"  {name:<18} {'view latency at the slice pins, ' + edge:<44} "
                                  f"{ps(previous[key], 8)} {ps(group[key], 8)} {ps(group[key] - previous[key])}")
-        for key, split in session["tree_splits"].items():
+        for key, split in sorted(session["tree_splits"].items()):
             previous = before.get("tree_splits", {}).get(key)
             if previous and abs(previous["levels"]["mean"] - split["levels"]["mean"]) >= 0.005:
                 lines.append(f"  {name:<18} {key + ' tree levels, mean':<44} {previous['levels']['mean']:>8.2f} "
@@ -916,8 +918,11 @@ def main():
                 lines += [f"Mode {other_mode} against {mode}: the largest change of a group's minimum, mean or "
                           f"maximum is {largest[0]:.1f} ps ({largest[2]}, {largest[1]}).", ""]
     if old is not None:
-        lines += [f"Against {arguments.compare} ({old.get('run', {}).get('commit', 'unknown commit')}):"]
-        lines += compare_lines(old, report) + [""]
+        netlists = [f"{path} ({value[:8]})" for path, value in old.get("run", {}).get("inputs", {}).items()
+                    if path.endswith("6_final.v")]
+        lines += [f"Against {arguments.compare}, made at {old.get('run', {}).get('commit', 'an unknown commit')} "
+                  f"from {', '.join(netlists) or 'unknown netlists'}, mode {mode}:"]
+        lines += compare_lines(old, report, mode) + [""]
     lines.append(f"{'session':<18} {'time':>6} {'memory':>7}")
     for name, session in sessions.items():
         lines.append(f"{name:<18} {session['seconds']:>5.0f}s {session['memory_gb']:>5.1f}GB")
