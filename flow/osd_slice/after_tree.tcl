@@ -40,8 +40,8 @@ proc driver_of {net} {
 # Each memory gets a leaf buffer of its own beside the tree's leaf nearest to
 # its clock pins, fed from the same net. One pin carries 25 fF, as much as a
 # cluster of about 40 registers, so hanging it on a leaf would make that leaf
-# late. The buffer is the strongest that the tree uses for its leaves, since
-# a register file's two pins load it with 50 fF on a short wire.
+# late. The buffer is the strongest of the tree's cells, since a register
+# file's two pins load it with 50 fF on a short wire.
 set dbu [$block getDbUnitsPerMicron]
 set memories {}
 foreach entry $::memory_clocks {
@@ -53,7 +53,6 @@ dict for {inst_name pins} $memories {
   lassign [lindex $pins 0] pin_name root_name
   lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
   set best ""
-  set strongest ""
   foreach leaf [leaf_nets [$block findNet $root_name]] {
     set driver [driver_of $leaf]
     lassign [$driver getLocation] x y
@@ -62,14 +61,11 @@ dict for {inst_name pins} $memories {
       set best $leaf
       set nearest $distance
     }
-    set master [$driver getMaster]
-    if {$strongest eq "" || [$master getWidth] > [$strongest getWidth]} {
-      set strongest $master
-    }
   }
   if {$best eq ""} {
     error "after tree: no register tree below $root_name for $inst_name"
   }
+  set strongest [[ord::get_db] findMaster [lindex $::tree_cells end]]
   set leaf_buffer [driver_of $best]
   set parent ""
   foreach iterm [$leaf_buffer getITerms] {

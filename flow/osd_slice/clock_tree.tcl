@@ -31,6 +31,13 @@ foreach gate $gates {
 set_wire_rc -clock -layer M5
 set_max_transition 60 -clock_path [all_clocks]
 
+# Tree cells of the first flavour
+# Left to choose, the tree builder took the RVT buffers, which made every
+# level slower. The memories' leaf buffers come from this list too.
+set ::tree_cells {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set_cts_config -buf_list $::tree_cells
+
 # A buffer of its own for every output port
 # The scan stitch hangs scan_out on the last flop's QN, which also feeds
 # logic; where no buffer stands between, the port would load that net and
