@@ -245,7 +245,7 @@ cts-top: place-top
 
 # Global route with repair, judged before the detailed route
 grt-top: cts-top
-	$(call stage,top-grt,$(BUILD)/stamps/top-cts, \
+	$(call stage,top-grt,$(BUILD)/stamps/top-cts $(TOP_FLOW) flow/gazipur_osd/global_route.tcl, \
 	  $(TOP_RESULTS)/5_1_grt.odb, \
 	  $(call flow,gazipur_osd,grt,5_1_grt))
 	$(call stage,top-grt-report,$(BUILD)/stamps/top-grt flow/report_stage.tcl, \

@@ -13,6 +13,11 @@ report_clock_latency -digits 1
 
 # Setup and hold at both corners
 repair_timing_helper
+
+# Input ports left without a buffer
+# The repair above takes the flow's buffer off rst_n, and sign-off fails a
+# port that meets logic directly.
+buffer_bare_inputs [ord::get_db_block] {clk pclk}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

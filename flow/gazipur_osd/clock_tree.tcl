@@ -1,4 +1,4 @@
-# Before the clock tree: clock wires, slew aim, buffers for shared output nets
+# Before the clock tree: clock wires, tree cells, port buffers, two roots
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,7 +17,8 @@ set_cts_config -buf_list {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
-# A buffer of its own for every output port whose net also feeds logic
+# Port buffers
+# A buffer of its own for every output port whose net also feeds logic.
 # The scan stitch hangs each scan_out on the last flop's QN or on a slice's
 # scan_out pin, which may also feed logic; sign-off fails a port that loads
 # such a net. The new buffers copy the kind that the flow put on the other

@@ -73,12 +73,8 @@ export LEVEL_SDC = $(PROJECT_DIR)/constraints/gazipur_osd.sdc
 # Repair at both corners
 export HOLD_SLACK_MARGIN = 5
 
-# No repair on global routes
-# Their estimate of the clock wires read twice the routed skew (38 against
-# 18 ps at SS), and hold repair there added some 3,000 buffers that the
-# routed top did not need. Setup and hold are repaired after the tree and
-# again on extracted wires in the ECO.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route: hold is left to the ECO on extracted wires
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/gazipur_osd/global_route.tcl
 
 # Final: the slices' layout goes into the GDS; the mesh layers get resistance
 export ADDITIONAL_GDS = $(SLICE_LAYOUT)/6_final.gds
