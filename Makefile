@@ -322,22 +322,141 @@ abstract-top: final-top
 	    || { tail -20 $(TOP)/logs/abstract_$$corner.log; exit 1; }; \
 	  done)
 
-# Hand-off views for chip integration: GDS, LEF, Liberty, netlists, SPEF, SDC
+# Hand-off views for chip integration -----------------------------------------
+
+# Every file that chip integration receives is listed in
+# scripts/handoff_manifest.py, copied into build/handoff from there and
+# checked against the list. Each part is made by a stage of its own, whose
+# stamp lies in the work folder, and is kept while its inputs are unchanged.
+# handoff brings the layouts, their views and the clock report up to date
+# first; handoff-views takes them as they stand.
 HANDOFF := $(BUILD)/handoff
-handoff: abstract-top
-	@rm -rf $(HANDOFF); mkdir -p $(HANDOFF)
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/gazipur_osd.gds
-	cp $(TOP_VIEW)/gazipur_osd.lef $(TOP_VIEW)/gazipur_osd_*.lib $(HANDOFF)/
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/gazipur_osd.v
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/osd_slice.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/gazipur_osd.spef
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/osd_slice.spef
-	HANDOFF_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" HANDOFF_ODB=$(TOP_RESULTS)/6_final.odb \
-	  HANDOFF_SDC=constraints/gazipur_osd.sdc HANDOFF_NAME=gazipur_osd HANDOFF_DIR=$(HANDOFF) \
-	  $(PNR_TOOL) -exit flow/handoff_sdc.tcl > $(TOP)/logs/handoff_sdc.log 2>&1 \
-	  || { tail -20 $(TOP)/logs/handoff_sdc.log; exit 1; }
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	@ls -l $(HANDOFF)
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_JOBS ?= 3
+HANDOFF_POWER_SHELL ?= openroad
+HANDOFF_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
+HANDOFF_NETLISTS := $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
+HANDOFF_SPEFS := $(TOP_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.spef
+
+# The same test as the stage macro above, with the stamps in the work folder
+handoff_stage = @set -e; \
+  if $(STAGE) fresh $(HANDOFF_WORK)/stamps/$(1) $(2) $(foreach out,$(3),&& test -e $(out)); then \
+    echo "handoff $(1): inputs unchanged, kept"; \
+  else \
+    echo "handoff $(1): running"; rm -f $(HANDOFF_WORK)/stamps/$(1); \
+    $(4); \
+    $(STAGE) record $(HANDOFF_WORK)/stamps/$(1); \
+  fi
+
+# Plain SDC of one level, a session for each mode. $(call handoff_sdc,level,libs,odb)
+handoff_sdc = for mode in func shift; do \
+    HANDOFF_LIBS="$(2)" HANDOFF_ODB=$(3) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_NAME=$(1) HANDOFF_MODE=$$mode \
+    HANDOFF_DIR=$(HANDOFF_WORK)/sdc $(PNR_TOOL) -exit flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$(1)_$$mode.log 2>&1 \
+    || { tail -20 $(HANDOFF_WORK)/sdc/$(1)_$$mode.log; exit 1; }; \
+  done
+
+.PHONY: handoff-views handoff-bad
+handoff: abstract-top clock-report handoff-views
+
+handoff-views:
+	@mkdir -p $(addprefix $(HANDOFF_WORK)/,stamps gds sdc netlist flat_timing activity power scan budgets)
+	$(call handoff_stage,gds,$(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds scripts/handoff_gds.py, \
+	  $(HANDOFF_WORK)/gds/check.txt, \
+	  python3 scripts/handoff_gds.py --top $(TOP_RESULTS)/6_final.gds --slice $(SLICE_RESULTS)/6_final.gds \
+	    > $(HANDOFF_WORK)/gds/check.txt || { cat $(HANDOFF_WORK)/gds/check.txt; exit 1; })
+	$(call handoff_stage,sdc,$(TOP_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.odb constraints \
+	  $(SLICE_VIEW)/osd_slice_slow.lib $(SIGNOFF_DIR)/sdc.tcl flow/handoff_sdc.tcl flow/kit.mk tools/tools.mk, \
+	  $(foreach level,osd_slice gazipur_osd,$(foreach mode,func shift,$(HANDOFF_WORK)/sdc/$(level)_$(mode).sdc)), \
+	  $(call handoff_sdc,osd_slice,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(SLICE_RESULTS)/6_final.odb); \
+	  $(call handoff_sdc,gazipur_osd,$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib,$(TOP_RESULTS)/6_final.odb))
+	$(call handoff_stage,netlist,$(HANDOFF_NETLISTS) scripts/handoff_netlist.py, \
+	  $(HANDOFF_WORK)/netlist/gazipur_osd_flat.v $(HANDOFF_WORK)/netlist/spef_map.txt, \
+	  python3 scripts/handoff_netlist.py --netlist $(SLICE_RESULTS)/6_final.v --netlist $(TOP_RESULTS)/6_final.v \
+	    --block osd_slice=osd_slice.spef --top-spef gazipur_osd.spef --out $(HANDOFF_WORK)/netlist/gazipur_osd_flat.v \
+	    --spef-map $(HANDOFF_WORK)/netlist/spef_map.txt)
+	$(call handoff_stage,flat-timing,$(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) constraints/gazipur_osd.sdc \
+	  $(SIGNOFF_DIR)/sdc.tcl scripts/check_flat_timing.py scripts/flat_timing.tcl flow/kit.mk tools/tools.mk, \
+	  $(HANDOFF_WORK)/flat_timing/check.log, \
+	  $(call flat_timing,$(SLICE_INSTANCES)) --sdc constraints/gazipur_osd.sdc --jobs $(HANDOFF_JOBS) \
+	    --work $(HANDOFF_WORK)/flat_timing > $(HANDOFF_WORK)/flat_timing/check.log \
+	    || { cat $(HANDOFF_WORK)/flat_timing/check.log; exit 1; })
+	$(call handoff_stage,budgets,$(HANDOFF_WORK)/stamps/flat-timing $(HANDOFF_WORK)/stamps/sdc \
+	  $(TOP_RESULTS)/6_final.def $(SLICE_VIEW)/osd_slice.lef scripts/handoff_budgets.py, \
+	  $(HANDOFF_WORK)/budgets/slice_budgets.txt, \
+	  python3 scripts/handoff_budgets.py --sdc $(HANDOFF_WORK)/sdc/osd_slice_func.sdc \
+	    $(HANDOFF_WORK)/sdc/osd_slice_shift.sdc --flat $(HANDOFF_WORK)/flat_timing --def $(TOP_RESULTS)/6_final.def \
+	    --slice-lef $(SLICE_VIEW)/osd_slice.lef --out $(HANDOFF_WORK)/budgets/slice_budgets.txt \
+	    > $(HANDOFF_WORK)/budgets/budgets.log || { cat $(HANDOFF_WORK)/budgets/budgets.log; exit 1; })
+	$(call handoff_stage,activity,$(HANDOFF_NETLISTS) $(wildcard tb/osd_tb*.sv) rtl/macros scripts/power_activity.py \
+	  scripts/saif.py scripts/simulation.py tools/tools.mk, \
+	  $(HANDOFF_WORK)/activity/workload.saif $(HANDOFF_WORK)/activity/idle.saif, \
+	  python3 scripts/power_activity.py --simulator '$(SIMULATE_NETLIST)' --dump '$(SIMULATE_DUMP)' \
+	    --netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v --work $(HANDOFF_WORK)/activity \
+	    > $(HANDOFF_WORK)/activity/activity.log || { cat $(HANDOFF_WORK)/activity/activity.log; exit 1; })
+	$(call handoff_stage,power,$(HANDOFF_WORK)/stamps/activity $(HANDOFF_NETLISTS) $(HANDOFF_SPEFS) constraints \
+	  $(SLICE_VIEW)/osd_slice_typical.lib $(SLICE_VIEW)/osd_slice.lef $(SIGNOFF_DIR)/sdc.tcl scripts/power.tcl \
+	  scripts/power_ratio.py scripts/handoff_power.py flow/kit.mk, \
+	  $(HANDOFF_WORK)/power/power.txt $(HANDOFF_WORK)/power/power.json, \
+	  python3 scripts/handoff_power.py --activity $(HANDOFF_WORK)/activity \
+	    --slice-netlist $(SLICE_RESULTS)/6_final.v --slice-spef $(SLICE_RESULTS)/6_final.spef \
+	    --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef \
+	    --lefs "$(HANDOFF_LEFS)" --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)" \
+	    --slice-lib $(SLICE_VIEW)/osd_slice_typical.lib --slice-lef $(SLICE_VIEW)/osd_slice.lef \
+	    --shell $(HANDOFF_POWER_SHELL) --jobs $(HANDOFF_JOBS) --work $(HANDOFF_WORK)/power/sessions \
+	    --out $(HANDOFF_WORK)/power/power.txt > $(HANDOFF_WORK)/power/power.log \
+	    || { cat $(HANDOFF_WORK)/power/power.log; exit 1; })
+	$(call handoff_stage,scan,$(HANDOFF_NETLISTS) scripts/scan_chains.py scripts/check_scan_shift.py \
+	  scripts/simulation.py, \
+	  $(HANDOFF_WORK)/scan/scan_chains.txt $(HANDOFF_WORK)/scan/scan_chains.json, \
+	  python3 scripts/scan_chains.py --netlist $(TOP_RESULTS)/6_final.v --slice-netlist $(SLICE_RESULTS)/6_final.v \
+	    --out $(HANDOFF_WORK)/scan/scan_chains.txt > /dev/null || { cat $(HANDOFF_WORK)/scan/scan_chains.txt; exit 1; })
+	$(call handoff_stage,assemble,$(shell python3 scripts/handoff_manifest.py sources) scripts/handoff_manifest.py, \
+	  $(HANDOFF)/SHA256SUMS, \
+	  python3 scripts/handoff_manifest.py assemble --out $(HANDOFF))
+	python3 scripts/check_handoff.py $(HANDOFF)
+
+# The hand-off checks on bad inputs, each of which must fail: the folder
+# without a file and with a changed one (hard-linked copies, so the views are
+# not copied again), the slice's GDS less one shape, the chains with two scan
+# inputs swapped, the flat netlist without the slice's module, the budgets
+# from the top's SDC, and the power without its activity.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+expect_failure = status=$$?; cat $(1); test $$status -eq 1 && grep -q $(2) $(1)
+handoff-bad:
+	@rm -rf $(HANDOFF_BAD); mkdir -p $(HANDOFF_BAD)
+	cp -al $(HANDOFF) $(HANDOFF_BAD)/missing
+	rm $(HANDOFF_BAD)/missing/osd_slice_fast.lib
+	python3 scripts/check_handoff.py $(HANDOFF_BAD)/missing > $(HANDOFF_BAD)/missing.log; \
+	  $(call expect_failure,$(HANDOFF_BAD)/missing.log,'^check_handoff: osd_slice_fast.lib is missing$$')
+	cp -al $(HANDOFF) $(HANDOFF_BAD)/changed
+	rm $(HANDOFF_BAD)/changed/spef_map.txt
+	sed 's/^u_slice_5 /u_slice_6 /' $(HANDOFF)/spef_map.txt > $(HANDOFF_BAD)/changed/spef_map.txt
+	python3 scripts/check_handoff.py $(HANDOFF_BAD)/changed > $(HANDOFF_BAD)/changed.log; \
+	  $(call expect_failure,$(HANDOFF_BAD)/changed.log,'^check_handoff: spef_map.txt does not match its SHA-256')
+	python3 tests/fixtures/drop_gds_shape.py $(SLICE_RESULTS)/6_final.gds $(HANDOFF_BAD)/osd_slice_cut.gds
+	python3 scripts/handoff_gds.py --top $(TOP_RESULTS)/6_final.gds --slice $(HANDOFF_BAD)/osd_slice_cut.gds \
+	  > $(HANDOFF_BAD)/gds.log; $(call expect_failure,$(HANDOFF_BAD)/gds.log,'differ in cell osd_slice')
+	python3 tests/fixtures/swap_scan_inputs.py $(TOP_RESULTS)/6_final.v $(HANDOFF_BAD)/gazipur_osd_swapped.v
+	python3 scripts/scan_chains.py --netlist $(HANDOFF_BAD)/gazipur_osd_swapped.v \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v --out $(HANDOFF_BAD)/scan_chains.txt > /dev/null; \
+	  $(call expect_failure,$(HANDOFF_BAD)/scan_chains.txt,'^scan_chains: expected one lockup latch')
+	python3 scripts/handoff_netlist.py --netlist $(TOP_RESULTS)/6_final.v --block osd_slice=osd_slice.spef \
+	  --top-spef gazipur_osd.spef --out $(HANDOFF_BAD)/flat.v --spef-map $(HANDOFF_BAD)/spef_map.txt \
+	  > $(HANDOFF_BAD)/netlist.log; $(call expect_failure,$(HANDOFF_BAD)/netlist.log,'needs module osd_slice')
+	python3 scripts/handoff_budgets.py --sdc $(HANDOFF_WORK)/sdc/gazipur_osd_func.sdc \
+	  $(HANDOFF_WORK)/sdc/gazipur_osd_shift.sdc --flat $(HANDOFF_WORK)/flat_timing --def $(TOP_RESULTS)/6_final.def \
+	  --slice-lef $(SLICE_VIEW)/osd_slice.lef --out $(HANDOFF_BAD)/budgets.txt > $(HANDOFF_BAD)/budgets.log; \
+	  $(call expect_failure,$(HANDOFF_BAD)/budgets.log,'^handoff_budgets: no func budget for')
+	mkdir -p $(HANDOFF_BAD)/no_activity
+	python3 scripts/handoff_power.py --activity $(HANDOFF_BAD)/no_activity \
+	  --slice-netlist $(SLICE_RESULTS)/6_final.v --slice-spef $(SLICE_RESULTS)/6_final.spef \
+	  --top-netlist $(TOP_RESULTS)/6_final.v --top-spef $(TOP_RESULTS)/6_final.spef --lefs "$(HANDOFF_LEFS)" \
+	  --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)" --slice-lib $(SLICE_VIEW)/osd_slice_typical.lib \
+	  --slice-lef $(SLICE_VIEW)/osd_slice.lef --work $(HANDOFF_BAD)/power --out $(HANDOFF_BAD)/power.txt \
+	  > $(HANDOFF_BAD)/power.log; $(call expect_failure,$(HANDOFF_BAD)/power.log,'workload.saif is missing')
+	@echo "handoff-bad: the missing and changed files, the cut GDS, the swapped chains, the lone top netlist," \
+	  "the top's SDC as the slice's and the missing activity were caught"
 
 # Feed points of the top's drop analysis at the assumed bumps. The M9 straps
 # are the same from the floorplan on; the file is committed.

@@ -172,5 +172,35 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Worst path through each port of each block, for the hand-off's budget table
+# Bits of a bus count as one port. The file is a report only and judges nothing.
+set interfaces [open $out/interfaces.txt w]
+foreach block $blocks {
+  set name [get_full_name $block]
+  set ports [dict create]
+  foreach pin [get_pins -of_objects $block] {
+    set port [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $name/] end] ""]
+    dict lappend ports $port $pin
+  }
+  foreach port [lsort [dict keys $ports]] {
+    set pins [dict get $ports $port]
+    set direction [get_property [lindex $pins 0] direction]
+    foreach {check side} {setup max hold min} {
+      set slack 1e30
+      set from -
+      set to -
+      foreach path [find_timing_paths -path_delay $side -through $pins -group_path_count 1 -sort_by_slack] {
+        if {[get_property $path slack] < $slack} {
+          set slack [get_property $path slack]
+          set from [get_full_name [get_property $path startpoint]]
+          set to [get_full_name [get_property $path endpoint]]
+        }
+      }
+      puts $interfaces "$check $name $port $direction [ps $slack] $from $to"
+    }
+  }
+}
+close $interfaces
+
 figure complete
 close $summary
