@@ -59,7 +59,8 @@ proc buffer_shared_outputs {block} {
 # $block: the design's block; $clocks: clock ports, which the tree drives.
 # The flow's port buffering passed rst_n by, and a slew repair on global
 # routes used to put a buffer there; sign-off fails a port that meets logic
-# with nothing between. The new buffer copies the flow's input buffers.
+# with nothing between. The new buffer copies the flow's input buffers, and
+# the port keeps its net, whose name the netlist gives the port.
 proc buffer_bare_inputs {block clocks} {
   set input_buffers {}
   set bare {}
@@ -91,13 +92,18 @@ proc buffer_bare_inputs {block clocks} {
     set name [string map {[ _ ] {}} [$bterm getName]]
     set net [$bterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] port_buffer_$name]
-    set port_net [odb::dbNet_create $block port_net_$name]
-    $bterm connect $port_net
+    set load_net [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $load_net
+      }
+    }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $port_net
-      } elseif {[$iterm isOutputSignal]} {
         $iterm connect $net
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $load_net
       }
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
