@@ -2,92 +2,304 @@ gazipur-osd integration notes
 =============================
 
 gazipur-osd is delivered as one hard block, ``gazipur_osd``, with its eight
-slices already placed inside it. It needs two clocks, two resets and a supply
-fed from the SoC's bumps, and it talks to its neighbours over the video
-ports, a segment stream from the DMA and an APB port. This page lists what
-the chip team provides and receives. Ports and registers are specified in
-``doc/interface.rst`` and the design in ``doc/spec.rst``. Figures here are
-the specification's, and measured ones are in ``runs/``.
+slices (``osd_slice``) placed and routed inside it. The chip team provides two
+clocks, two resets, one supply fed from the SoC's bumps and the tester's scan
+access, and connects the block to a video source and a video receiver, to a
+segment stream from the DMA and to an APB port. It receives the block's
+layout and views, which are listed in `Hand-off views`_. Ports, formats and
+registers are specified in *gazipur-osd interface*, and the design in
+*gazipur-osd specification*.
+
+Measured figures name the run that made them. Unless a figure says
+otherwise, it belongs to the layouts that commit ``81e9325`` builds (top GDS
+``11236f73...``, slice GDS ``1412287e...``), and comes from the final stage
+reports of the flow or from ``make clock-report`` on those layouts.
 
 
-Clocks and resets
------------------
+Clocks
+------
 
-===========  ============================================================================
-Input        Requirement
-===========  ============================================================================
-``clk``      1.125 GHz (888.8 ps) in functional mode, 100 MHz in scan shift
-``pclk``     100 MHz (10 ns), asynchronous to ``clk`` in functional mode. In scan shift
-             it comes from the same tester clock as ``clk``, in phase. Its period must
-             not exceed 20 ns, so that the bridge sees the shortest core reset
-             (36.4 ns) before the core takes another write
-``rst_n``    active low, any length, may be asserted asynchronously. ``clk`` must run
-             while it is asserted for the ports to go quiet, and from its release on
-``presetn``  active low, any length, may be asserted asynchronously. ``pclk`` must run
-             while it is asserted for the APB outputs to settle
-===========  ============================================================================
+=========  ============  ==========  =========  ==================================
+Port       SDC clock     ``func``    ``shift``  Limit
+=========  ============  ==========  =========  ==================================
+``clk``    ``core_clk``  888.8 ps    10 ns      1.125 GHz at most
+``pclk``   ``apb_clk``   10 ns       10 ns      period of 20 ns or less, in every
+                                                mode
+=========  ============  ==========  =========  ==================================
 
-The two resets may be asserted and released in any order. The block
-stretches the core reset to at least 41 clocks internally (36.4 ns), so a glitch on ``rst_n`` is
-a full reset of the core. After ``rst_n`` is released, the core leaves reset
-43 clocks later and each lane then spends 128 clocks clearing its
-accumulators. A label sent meanwhile waits, so firmware needs no delay. APB
-accesses during a core reset complete with PSLVERR and have no effect.
+In ``func`` the two clocks are unrelated, and neither needs a phase or
+frequency relation to the other beyond the limits above. Every signal that
+crosses between them enters a two-flop synchronizer or a register that the
+APB handshake holds still while it is read, and the constraints bound each
+crossing to one core period without a hold check. In ``shift`` the tester
+drives both clocks from one source, in phase, and the constraints time them
+as one clock. The single scan step from ``core_clk`` to ``apb_clk`` flops is
+then timed like any other shift path.
+
+``clk`` must not run faster than 1.125 GHz. Sign-off's slack check of the
+top, with the slices by their views, leaves 7.1 ps of setup at SS and
+10.9 ps of hold at FF in ``func`` (``signoff run signoff/gazipur_osd.toml
+--only slack,electrical,clocks`` at ``81e9325``). Flat timing of both levels
+leaves 10.0 ps of setup at SS and 9.6 ps of hold at FF (the project's flat
+timing check at ``81e9325``, run as ``make flat-timing`` runs it, with two
+jobs). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
+
+``pclk`` must not be slower than 20 ns (finding C-2 of the *Design review*).
+At 22 ns and slower the bridge can see the shortest core reset two ``pclk``
+edges late, after the core has taken its next write, and that write then
+lands although its access ends with PSLVERR. The bridge's unit testbench
+shows this with ``+pclk_limit_ns=22``. Note that no view carries this limit.
+The Liberty views give ``pclk`` only a minimum period (919.88 ps at SS), so
+the chip's clock plan must keep it.
+
+The block's own clock trees delay each edge before it reaches the
+registers. The port budgets count from the mean arrival at the registers
+(section `Port timing`_), and the Liberty views hold these delays as the
+clock pins' clock tree path arcs:
+
+=====================================  ======================  ======================
+Arrival, in ps after the port's edge   SS min / mean / max     FF min / mean / max
+=====================================  ======================  ======================
+``clk`` at the top's registers         450.4 / 463.5 / 480.5   273.1 / 285.6 / 298.6
+``clk`` at the slices' clock pins      226.5 / 229.6 / 231.6   149.8 / 153.3 / 155.7
+``clk`` at the slices' registers       445.9 / 456.7 / 468.4   279.2 / 289.9 / 301.1
+``pclk`` at the APB registers          125.2 / 126.0 / 127.2   75.3 / 76.1 / 77.1
+=====================================  ======================  ======================
+
+These are the arrivals in mode ``func`` of ``make clock-report`` at
+``81e9325``, the slices' registers taken flat with each instance's SPEF.
+Mode ``shift`` gives the same to 0.1 ps. The top's tree starts with two
+root buffers beside the clock port, one for the eight slices' clock pins and
+one for the top's own registers, and is built of LVT buffers.
+
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously, at any time
+and in any order. Each is released through a reset synchronizer of two flops
+with an asynchronous clear (``DFFASRHQNx1_ASAP7_75t_L``), which are the only
+flops of the block with an asynchronous reset. Every other register is reset
+synchronously from the internal resets.
+
+=============  ===========  =================================================  =========================
+Input          Domain       Internal reset                                     Shortest internal reset
+=============  ===========  =================================================  =========================
+``rst_n``      ``clk``      asserted at once, released on the second ``clk``   41 ``clk`` cycles
+                            edge after ``rst_n`` rises and then held 40 more   (36.4 ns at 888.8 ps)
+                            clocks by a stretch counter
+``presetn``    ``pclk``     asserted at once, released on the second ``pclk``  as long as ``presetn``
+                            edge after ``presetn`` rises                       plus two ``pclk`` edges
+=============  ===========  =================================================  =========================
+
+The design sets no minimum width on either input. A pulse that clears the
+synchronizer's flops is a full reset of its domain, and the stretch makes a
+core reset last at least 41 clocks however short the pulse on ``rst_n``. The
+kit's SS Liberty asks for about 30 ps low on the flops' clear pin. The
+constraints bound each reset from its port to its synchronizer to one period
+of its clock and check no removal, because the release is synchronized.
+
+``clk`` must run while ``rst_n`` is asserted and from its release on. The
+ports stop transfers from the third ``clk`` edge after ``rst_n`` falls
+(``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). After ``rst_n``
+rises, the spine leaves reset 43 ``clk`` edges later and the slices one edge
+after it, and each lane then spends 128 clocks clearing its accumulators. A
+label sent meanwhile waits, so firmware needs no delay. ``pclk`` must run
+while ``presetn`` is asserted for the APB outputs to settle, and the bridge
+leaves reset on the second rising edge of ``pclk`` after ``presetn`` rises.
+
+A reset of one domain leaves the other running. APB accesses during a core
+reset, and for two or three ``pclk`` cycles after it, complete with PSLVERR
+and have no effect. During ``presetn`` no access completes. The
+specification gives the full table (*gazipur-osd specification*, section
+*Resets*).
+
+
+Pins
+----
+
+The die is 447.552 x 501.12 um (224,277 um2), with a spine of 67.4 um running
+north to south down its middle. The outline has been frozen since the RTL
+freeze, and the locked sign-off limits hold it as a goal of at most
+224,300 um2. All 331 pins of video in, the segment stream, APB, clocks, resets
+and scan are on the south edge within the spine, and the 124 pins of video
+out are on the north edge, also within the spine. Pins are on M5 and M7, and
+the LEF gives each pin's exact shape.
+
+The tables below are written by ``scripts/pin_table.py`` from the top's final
+DEF and LEF in the layouts of ``81e9325``. The script stops when the two
+files disagree on any pin. The x range gives the centres of the first and
+last pin of the port, from the die's west edge.
+
+.. Written by scripts/pin_table.py --def build/gazipur_osd/orfs/results/asap7/gazipur_osd/base/6_final.def
+   --lef build/gazipur_osd/abstract/gazipur_osd.lef --macro gazipur_osd
+
+===============  ======  ====  =====  =====  =====  ==================
+Port             Dir     Bits  Edge   on M5  on M7  x (um)
+===============  ======  ====  =====  =====  =====  ==================
+``apb_paddr``    input   12    south  6      6      203.408 to 226.764
+``apb_penable``  input   1     south  0      1      195.472
+``apb_prdata``   output  32    south  20     12     195.852 to 200.652
+``apb_pready``   output  1     south  1      0      197.292
+``apb_psel``     input   1     south  0      1      195.600
+``apb_pslverr``  output  1     south  1      0      195.564
+``apb_pwdata``   input   32    south  16     16     197.388 to 237.072
+``apb_pwrite``   input   1     south  0      1      198.032
+``clk``          input   1     south  1      0      214.860
+``pclk``         input   1     south  1      0      203.052
+``presetn``      input   1     south  1      0      192.396
+``rst_n``        input   1     south  1      0      198.156
+``scan_en``      input   1     south  1      0      227.244
+``scan_in``      input   16    south  8      8      194.832 to 254.864
+``scan_out``     output  16    south  10     6      192.108 to 255.468
+``seg_tdata``    input   64    south  36     28     195.276 to 203.724
+``seg_tdest``    input   5     south  3      2      200.748 to 201.616
+``seg_tlast``    input   1     south  1      0      202.860
+``seg_tready``   output  1     south  1      0      202.476
+``seg_tuser``    input   1     south  0      1      201.872
+``seg_tvalid``   input   1     south  1      0      202.380
+``vin_data``     input   120   south  66     54     192.400 to 253.932
+``vin_eol``      input   1     south  1      0      250.956
+``vin_ready``    output  1     south  0      1      247.824
+``vin_sof``      input   1     south  0      1      236.176
+``vin_tag``      input   16    south  9      7      248.208 to 254.412
+``vin_valid``    input   1     south  1      0      247.500
+``vout_data``    output  120   north  64     56     199.056 to 226.572
+``vout_eol``     output  1     north  1      0      247.980
+``vout_ready``   input   1     north  0      1      246.672
+``vout_sof``     output  1     north  0      1      226.832
+``vout_valid``   output  1     north  0      1      247.568
+===============  ======  ====  =====  =====  =====  ==================
+
+=======  =====  ======  ==========  ==========  ================
+Supply   Layer  Straps  Width (um)  Pitch (um)  x (um)
+=======  =====  ======  ==========  ==========  ================
+``VDD``  M9     74      2           6           6.080 to 444.080
+``VSS``  M9     74      2           6           3.080 to 441.080
+=======  =====  ======  ==========  ==========  ================
+
+The supply straps run the die's full height on M9, from y = 1.071 um to
+500.049 um, with a strap of the other rail between each two straps of one
+rail (section `Supplies`_).
 
 
 Port timing
 -----------
 
-Each budget is the share of the clock period used outside the block, in both
-directions: the input delay that the block accepts and the output delay that
-it meets. Budgets count from the mean clock arrival at the block's port
-registers. Minimum delays are 0, so the outside must hold data at least until
-the clock edge. Every input is taken as driven by ``BUFx4_ASAP7_75t_R``, and
-the output loads are those of ``doc/spec.rst`` (section *Port drivers, loads
-and scan budgets*).
+Each budget is the delay outside the block, in both directions: the input
+delay that the block accepts and the output delay that it meets. Budgets
+count from the mean clock arrival at the block's registers (section
+`Clocks`_). Every minimum delay is 0, so the outside must hold data at least
+until the clock edge. The budgets in ``func`` of video, the segment stream
+and APB are locked sign-off limits. The others, and every driver and load,
+are set in the top's sign-off configuration and in the constraints
+(``constraints/gazipur_osd.sdc``), which the sign-off runs check against
+each other.
 
-=================  ======  ==========  ===========  =========================================
-Interface          Edge    Clock       Budget       Reason
-=================  ======  ==========  ===========  =========================================
-video in           south   ``clk``     356 ps       the video source abuts the block
-video out          north   ``clk``     444 ps       the receiver is across a channel
-segment stream     south   ``clk``     489 ps       the DMA is far
-APB                south   ``pclk``    5 ns         half the period of a 100 MHz bus
-scan, shift mode   south   both        5 ns         tester paths through the SoC
-scan, func mode    south   both        10%          the scan ports stand still
-=================  ======  ==========  ===========  =========================================
+==================================  =====  ========  =========  =========  ====================================
+Ports                               Edge   Clock     ``func``   ``shift``  Why
+==================================  =====  ========  =========  =========  ====================================
+video in (``vin_*``)                south  ``clk``   356 ps     3 ns       the video source abuts the block
+video out (``vout_*``)              north  ``clk``   444 ps     3 ns       the receiver is across a channel
+segment stream (``seg_*``)          south  ``clk``   489 ps     3 ns       the DMA is far
+APB (``apb_*``)                     south  ``pclk``  5 ns       3 ns       half the period of a 100 MHz bus
+``scan_in``, ``scan_out[14:0]``     south  ``clk``   88.9 ps    5 ns       the ports stand still in ``func``,
+                                                                           and the tester's paths run through
+                                                                           the SoC's pads in ``shift``
+``scan_out[15]``                    south  ``pclk``  1 ns       5 ns       chain 15 ends in the APB registers
+``scan_en``                         south  ``clk``   held at 0  held at 1  sign-off times neither mode with
+                                                                           it moving
+==================================  =====  ========  =========  =========  ====================================
+
+In ``shift`` every data port other than scan gets 30% of the 10 ns period,
+and the scan ports 50%. In ``func`` the scan ports get 10% of their clock's
+period. ``rst_n`` and ``presetn`` have no budget, only the bound of section
+`Resets`_.
+
+Every input is taken as driven by ``BUFx4_ASAP7_75t_R``, in both modes. The
+output loads follow from where each port goes, at about 0.17 fF/um of wire and
+0.5 fF for a gate input:
+
+============================================================  =====  ============================================
+Outputs                                                       Load   Reason
+============================================================  =====  ============================================
+``vin_ready``                                                 2 fF   the neighbour abuts, a few um and one gate
+``vout_valid``, ``vout_data``, ``vout_sof``, ``vout_eol``     5 fF   crosses a channel, about 25 um of wire
+``seg_tready``                                                10 fF  toward the far DMA, about 55 um to the
+                                                                     SoC's first repeater
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``               10 fF  the APB interconnect is outside the
+                                                                     block's neighbourhood
+``scan_out``                                                  10 fF  to the SoC's test access
+============================================================  =====  ============================================
+
+A heavier load or a weaker driver must be buffered outside the block,
+because the block's timing was closed with these.
 
 
-Port locations
---------------
+Supplies
+--------
 
-The die is 447.552 x 501.12 um (224,277 um2 in the layouts of ``e40ec66``),
-with a spine of 67.4 um running north to south down its middle. Its width
-follows the synthesized slice. The outline has been frozen since the RTL
-freeze, and the locked sign-off limits hold it as a goal of at most
-224,300 um2. All 331 ports of video
-in, the segment stream, APB, clocks, resets and scan are on the south edge,
-centred on the spine, and the 124 ports of video out are on the north edge
-within the spine. Pins are on M5 and M7. The LEF gives their exact places.
-
-
-Power
------
-
-The block has one supply, VDD and VSS, at 0.7 V typical and 0.63 V at the
-slow corner. Its grid ends in an M8 and M9 mesh at the top, and the supply
-pins are the M9 straps, where the SoC's bumps land. The block uses every
-routing layer up to M9, so chip routing must go around it.
+The block has one supply, VDD and VSS, at 0.7 V typical, 0.63 V at the slow
+corner and 0.77 V at the fast one. Its grid ends in a mesh of M8 and M9
+straps, 2 um wide every 6 um on both layers, and the M9 straps are the supply
+pins, 74 of each rail, with VDD and VSS alternating 3 um apart. The block
+obstructs every layer from M1 to M9 over its whole area, so chip routing must
+go around it.
 
 The static IR-drop limit of 3% per rail is split between the levels: 2.0% on
-the top's grid and 1.0% within each slice, measured from the M9 pins. We
-assume a bump of each rail every 50 um over the block, each on a 16 um pad.
-The SoC's own drop to the bumps comes on top of the block's 3% and is the
-chip team's to budget. A coarser bump pitch needs a new drop analysis of the
-top. With those bumps, the sign-off run of the final layout read 1.52% on
-VDD and 1.19% on VSS at the top, worst at the slices, and 0.57% within a
-slice, at 331.4 mW for the block at TT on the workload
-(``runs/top-mesh-over-slices.rst``).
+the top's grid and 1.0% within each slice, counted from the M9 pins. The
+SoC's own drop to the bumps comes on top of the block's 3% and is the chip
+team's to budget. The top's drop analysis assumes a flip-chip array that
+gives each rail a bump every 50 um in both directions (VDD from (25, 25) um,
+VSS offset by half a pitch), each landing on a 16 um pad on the M9 straps,
+with the package holding the bumps at the supply. That is about 8 x 10 bumps
+of each rail over the block. ``scripts/bump_sources.py`` (``make
+power-sources``) turns this array into the analysis's feed points. A coarser
+pitch or a smaller pad must be checked with a new drop analysis of the top.
+
+With those bumps, the top's whole sign-off run at ``2d33c73``, on the
+layouts of ``e40ec66``, read 1.52% on VDD (10.6 mV at ``u_slice_4``) and
+1.19% on VSS at the top, at 331.4 mW for the block at TT on the workload
+(run record *Top: M7 straps every 5.4 um over the slices*). The top's drop
+has not been analysed again on the layouts of ``81e9325``, whose grid is the
+same. Within a slice, the slice's whole sign-off run on the layouts of
+``81e9325`` (``signoff run signoff/osd_slice.toml -j 6``, SIGNOFF PASS) read
+0.57% on VDD (4.0 mV) and 0.49% on VSS, at 39.16 mW a slice. The analysis
+draws each slice's current on its M6 pins at the slice's centre column, so
+the top's worst points are there. The power and drop rest on the memories'
+estimated power (2.5 mW a bank, 1.5 mW a 64x64 file, 2 mW a 128x64 file).
+
+
+Scan and test
+-------------
+
+The block has 16 scan chains. Chain i (i = 0 to 15) enters at ``scan_in[i]``,
+runs through chain i mod 2 of slice i / 2 (3,573 flops) and then through 989
+or 990 of the top's flops, and leaves at ``scan_out[i]``. Every chain holds
+4,562 or 4,563 flops, 73,003 in all. ``scan_en`` = 1 shifts every chain. It
+is the only test control, and the block has no test-mode input. Shift runs at
+100 MHz with ``clk`` and ``pclk`` driven in phase from the tester.
+
+Chain 15 ends in the APB registers. It passes from ``core_clk`` to
+``apb_clk`` through a lockup latch (``DLLx1``, ``scan_lockup_0``) that is
+open while the core clock is low, and ``scan_out[15]`` is timed from
+``pclk``. No chain passes from ``apb_clk`` back to ``core_clk``. The kit's
+scan flops have an inverted output only, so a chain of 4,563 flops inverts
+between ``scan_in`` and ``scan_out``. These are chains 1 to 4, 7 to 9 and 11
+to 14.
+
+Eight flops are left off the chains: the two flops of each reset synchronizer,
+which have an asynchronous clear and no scan twin, and the two flops of each
+synchronizer of the APB handshake. The 96 memories are outside the chains, and
+the block has no memory built-in self-test.
+
+The project's scan shift check traced every chain in the final netlists of
+``81e9325`` and flushed a pseudo-random stream through all 16 from an
+all-X start, in a four-state simulation at 10 ns, with both resets asserted
+for the first half of the stream and released for the second. Every chain
+shifted without error (``scripts/check_scan_shift.py``, the command of
+``make -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift``). No test
+patterns were generated and no fault coverage was measured for release 1.0.
 
 
 Hand-off views
@@ -116,6 +328,33 @@ the slices have a typical timing view only, so every timing figure through a
 macro (taken with a 10% derate), the power, and the IR drop are estimates.
 
 
+Reading the views
+-----------------
+
+The views are described in `Hand-off views`_, and the hand-off's list of
+files, its checksums and the slice's budgets follow that section. This is how
+we expect them to be used.
+
+* Place the block by its LEF. The pins and the M9 supply straps are in the
+  LEF as the tables of section `Pins`_ show, and the obstructions cover the
+  whole die on every layer.
+* Time the chip against the block's Liberty views at SS, FF and TT, with the
+  constraints of the mode (``func`` or ``shift``). The views were written
+  without port drivers, so the chip's own drivers and loads count once. A
+  clock pin's arcs carry the block's insertion delay (section `Clocks`_).
+* For flat timing of the chip, read the top's netlist and the slice's, which
+  the top instances eight times, with the top's SPEF and the slice's SPEF read
+  for each instance (``read_spef -path``). One set of extraction rules serves
+  every corner. Our sign-off took every path through a memory with a 10%
+  derate, because the memories have a typical view only, and the chip's
+  flat timing should do the same.
+* The memories are the kit's models of register files and SRAMs
+  (``fakeram_256x64``, ``fakeregfile_64x64``, ``fakeregfile_128x64``). Every
+  timing figure through them, the power and the drop are estimates, and
+  memories of a real library need a new timing, power and drop analysis of
+  both levels.
+
+
 Firmware rules
 --------------
 
@@ -135,3 +374,33 @@ Firmware rules
 * Poll STATUS for all zero to know that every label has left the lanes; its
   last words reach their banks within a few tens of clocks. Read ERROR for
   dropped beats, segments and labels.
+
+
+Limits of use
+-------------
+
+The block meets its specification with the following limits, which the chip
+team must keep or accept:
+
+* ``pclk`` must not be slower than 20 ns (section `Clocks`_, finding C-2 of
+  the *Design review*).
+* Eight labels that each start 38 segments on the same line, in the same
+  clocks, miss the line bound at any depth of the lane's buffer (finding C-3).
+  They need 304 beats of the one-beat-a-clock stream within about 38 clocks,
+  and their render takes about 2% longer than 2N + 128 clocks a scanline. No
+  beat is lost, and the stream stalls behind the beats that wait. The
+  workload of eight text labels, with up to 38 new segments on one line, met
+  the bound at 100.00% in the bench of the top's whole sign-off run at
+  ``2d33c73``.
+* The static drop was analysed for the assumed bumps only (section
+  `Supplies`_). A coarser bump pitch, a smaller pad or a package that does
+  not hold the bumps at the supply needs a new drop analysis of the top. How
+  a slice's current spreads over its M6 pins was not modelled.
+* Every timing figure through a memory, the power and the drop rest on the
+  kit's memory models with their estimated power and typical timing view
+  (section `Reading the views`_).
+* Firmware must keep the rules of section `Firmware rules`_. Streams that
+  break them are handled as *gazipur-osd interface* states and never stop
+  the stream for good, but the labels they carry can come out wrong.
+* Release 1.0 comes with no test patterns and no fault coverage figure, and
+  the block has no memory built-in self-test (section `Scan and test`_).
