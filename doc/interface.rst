@@ -5,10 +5,10 @@ gazipur-osd interface
 segment stream on ``core_clk`` and an APB3 register port on ``apb_clk``. Every
 top output comes straight from a flop, and every top input other than clocks,
 resets and scan goes first into a flop, except ``vout_ready``, which enables
-the clock gate of the video output register. The hardened slice ``osd_slice`` talks
-to the spine only, through ports that are registered inside the slice. Timing
-budgets, drivers and loads are in ``doc/integration.rst`` and
-``doc/spec.rst``.
+the clock gate of the video output register. The hardened slice ``osd_slice``
+talks to the spine only, through ports that are registered inside the slice.
+Clock limits, timing budgets, drivers, loads and pins are in *gazipur-osd
+integration notes*, and the reasons for them in *gazipur-osd specification*.
 
 
 Top ports
@@ -17,9 +17,9 @@ Top ports
 =================  ===  =====  ==========  ================================================
 Port               Dir  Width  Clock       Meaning
 =================  ===  =====  ==========  ================================================
-``clk``            in   1                  core clock, 888.8 ps
+``clk``            in   1                  core clock, 888.8 ps (1.125 GHz) at the fastest
 ``rst_n``          in   1      async       core reset, active low
-``pclk``           in   1                  APB clock, 10 ns
+``pclk``           in   1                  APB clock, 10 ns, and never slower than 20 ns
 ``presetn``        in   1      async       APB reset, active low
 ``vin_valid``      in   1      core_clk    a video beat is offered
 ``vin_ready``      out  1      core_clk    the block takes the beat
@@ -48,7 +48,7 @@ Port               Dir  Width  Clock       Meaning
 ``apb_pslverr``    out  1      apb_clk     access failed, no effect
 ``scan_en``        in   1      both        1 in ``shift``
 ``scan_in``        in   16     both        chain inputs, chain i on bit i
-``scan_out``       out  16     both        chain outputs, 0 until chains are stitched
+``scan_out``       out  16     both        chain outputs, chain i on bit i (0 in the RTL)
 =================  ===  =====  ==========  ================================================
 
 
@@ -78,8 +78,9 @@ clocks after it is accepted when nothing waits. Pixels that no box
 shows pass unchanged. ``vin_ready`` may be low while the core is in reset,
 while ``vout_ready`` = 0 has filled the pipeline, for a few clocks at each
 ``vin_sof`` while the last frame's beats leave the pipeline, or while more
-overlay reads are due than one a clock (``doc/spec.rst``, section *Compositor
-and read path*). The output never shows a wrong pixel to keep the rate.
+overlay reads are due than one a clock (*gazipur-osd specification*, section
+*Compositor and read path*). The output never shows a wrong pixel to keep the
+rate.
 
 
 Segment stream
@@ -170,9 +171,9 @@ held box, a free lane or a lane credit) stalls the whole stream behind it, so
 every line of its box in order, and a segment that would make more than 128
 edges live on a line is dropped by the lane (``lane_overflow``).
 
-What firmware must keep to is listed in ``doc/integration.rst`` (section
-*Firmware rules*). Streams that break those rules are handled as above and
-never stop the stream for good.
+What firmware must keep to is listed in *gazipur-osd integration notes*
+(section *Firmware rules*). Streams that break those rules are handled as
+above and never stop the stream for good.
 
 
 APB registers
@@ -419,8 +420,8 @@ Read port
 
 ``bank_rd_valid`` and ``bank_rd_addr`` have no flow control, and a read always
 gets its bank. The slice samples them on one clock (edge 1 of the read
-latency table in ``doc/spec.rst``) and drives ``rd_valid`` with ``rd_data``
-four clocks later (edge 5). The compositor makes at most one read a clock over
+latency table in *gazipur-osd specification*) and drives ``rd_valid`` with
+``rd_data`` four clocks later (edge 5). The compositor makes at most one read a clock over
 all slices, because the read address is shared.
 
 Bank access

@@ -11,11 +11,10 @@ Design of the OSD System in a Video Format Conversion Chip*, sections 2.3.1 and
 
 The block is built in ASAP7 for 1.125 GHz (888.8 ps) at the slow corner (SS,
 0.63 V, 100 C). It has 96 SRAM macros and 276,431 standard cells at
-synthesis, against 194,000 in the plan, and 356,287 once routed with its
-clock trees and hold buffers (``make signoff`` at ``7d6a51d``, section
-*Levels and units*). Ports, formats, protocols and registers are specified
-in ``doc/interface.rst``. What the chip team must provide is in
-``doc/integration.rst``.
+synthesis, against 194,000 in the plan, and 337,830 once routed with its
+clock trees and hold buffers (section *Levels and units*). Ports, formats,
+protocols and registers are specified in *gazipur-osd interface*. What the
+chip team must provide is in *gazipur-osd integration notes*.
 
 As an example, firmware draws "OSD" into box 3, which is 512 x 28 pixels. It
 flattens the outlines into segments, sorts them by start scanline and sends
@@ -41,10 +40,13 @@ slice's split below is the planning estimate. Hold buffers on macro inputs,
 which can add about 5,000 cells a slice after clock tree synthesis, are not
 counted. Synthesis of the frozen RTL (``a4436c0``) in ``make signoff`` at
 ``7d6a51d`` gives 28,183 standard cells a slice (7,146 registers) and 50,967
-at the top (15,843 registers), 276,431 in all. The final layouts of that run,
-which are those of ``e40ec66``, hold 34,947 cells a slice and 76,711 at the
-top, 356,287 in all, of which 3,454 a slice and 8,465 at the top are hold
-buffers. These counts leave out taps, fillers and decaps.
+at the top (15,843 registers), 276,431 in all. The final layouts that commit
+``81e9325`` builds, with clock trees of LVT buffers and the top's tree behind
+two roots, hold 34,361 cells a slice and 62,942 at the top, 337,830 in all,
+of which 2,979 a slice and 3,663 at the top are hold buffers (final stage
+reports). These counts leave out taps, fillers and decaps. The layouts of
+``e40ec66`` before them held 34,947 and 76,711 cells, with 3,454 and 8,465
+hold buffers.
 
 ===================================  ======  ==========================
 ``osd_slice`` unit                   Cells   Main storage
@@ -149,6 +151,34 @@ direction, is bounded to one core period and carries no hold check.
 A slice has one clock, ``core_clk`` on its ``clk`` pin. Its clock pin is at the
 middle of its spine edge, and its clock gates stand next to it.
 
+Both levels build their clock trees of LVT buffers. Each memory of a slice
+gets a leaf buffer of its own beside the tree's leaf nearest to its clock
+pins, since one memory clock pin loads as much as some 40 registers. The top
+drives its tree from two root buffers beside the clock port, one for the
+eight slices' clock pins and one for the top's own registers. The top's
+registers must see the edge with the slices' registers, some 230 ps after
+the slices' clock pins, and behind their own root that delay is spent above
+their first split rather than between their branches. In the layouts of
+``81e9325`` (``make clock-report``, mode ``func``, mean arrival between early
+and late) the edge reaches:
+
+===========================================  =========  ================  ================
+Sinks                                        Pins       SS (ps)           FF (ps)
+===========================================  =========  ================  ================
+a slice's registers, slice alone             7,146      232.8 to 250.9    134.8 to 150.9
+a slice's memory clock pins, slice alone     16         244.2 to 252.8    144.4 to 151.8
+the slices' clock pins, six buffers deep     8          226.5 to 231.6    149.8 to 155.7
+the top's registers, 13 to 16 cells deep     15,758     450.4 to 480.5    273.1 to 298.6
+the slices' registers, flat                  57,168     445.9 to 468.4    279.2 to 301.1
+the APB registers on ``apb_clk``             85         125.2 to 127.2    75.3 to 77.1
+===========================================  =========  ================  ================
+
+The mean of the top's registers is 463.5 ps at SS, and the slices' registers
+see the edge 6.7 ps earlier on average. In the layouts of ``e40ec66``, whose
+single tree served the slices' pins and the top's registers alike, these
+means were 615.7 ps for the top's registers and 298.0 ps for the slices'
+pins.
+
 
 Resets
 ------
@@ -216,7 +246,7 @@ Segment intake and dispatch
 
 The stream port registers every beat into a two-entry skid buffer. Each clock
 the intake looks at the oldest beat and forwards it, drops it, or holds it,
-following the per-box rules of ``doc/interface.rst`` (section *Segment
+following the per-box rules of *gazipur-osd interface* (section *Segment
 stream*). A label's first beat binds its box to the lowest-numbered idle lane.
 The intake counts a lane as engaged from that clock until the label is closed,
 every credit of the lane is back and the lane's ``lane_busy`` has been seen low
@@ -322,7 +352,7 @@ forwarding multiplexer and a 16-bit add.
 Segment fields and number formats
 """""""""""""""""""""""""""""""""
 
-The bit layout of a segment is given in ``doc/interface.rst`` (section
+The bit layout of a segment is given in *gazipur-osd interface* (section
 *Segment format*). Its coordinates are relative to the box, with pixel p
 covering x from p to p + 1 and subscanlines numbered 0 to 4H - 1 from the top.
 
@@ -395,7 +425,7 @@ its middle. The error then grows with the slope toward one eighth of a pixel
 (1.9 levels) for a nearly horizontal edge, at the tops and bottoms of glyphs.
 The measured error against an exact-area rendering, including the rounding
 to 4 bits, is the figure given for each slope in the table of
-``model/README.rst`` (section *Accuracy of the two-pixel split*), which the
+*Reference model* (section *Accuracy of the two-pixel split*), which the
 case generator also writes to ``tests/cases/edge_error.txt``.
 
 Edge-list entry
@@ -535,17 +565,21 @@ read out, keeps output back-pressure off the bank pipeline, so
 ``vout_ready`` = 0 never loses read data.
 
 8Kp60 needs 7,680 x 4,320 x 60 / 4 = 498 million beats a second, 44% of the
-clock. The compositor testbench measured these rates on 28 lines of 512 pixels
-with ``vin_valid`` and ``vout_ready`` held high:
+clock. The compositor's unit testbench measured these rates on 28 lines of 512
+pixels with ``vin_valid`` and ``vout_ready`` held high (run ``throughput`` at
+``81e9325``, ``python3 scripts/unit_benches.py osd_compositor_tb``). The
+clocks count from the first beat accepted to the last, both included, and
+the first beat after idle costs one clock while the compositor's clock gate
+opens:
 
 ======================  =====  ======  =============
 Boxes over the stretch  Beats  Clocks  Beats a clock
 ======================  =====  ======  =============
-1                       3,584  3,584   1.000
-2 at the same x         3,584  3,612   0.992
-4 at the same x         3,584  3,668   0.977
-5 at the same x         3,584  4,563   0.785
-4 at x = 0, 20, 40, 60  3,584  3,584   1.000
+1                       3,584  3,585   1.000
+2 at the same x         3,584  3,613   0.992
+4 at the same x         3,584  3,669   0.977
+5 at the same x         3,584  4,564   0.785
+4 at x = 0, 20, 40, 60  3,584  3,585   1.000
 ======================  =====  ======  =============
 
 A beat reaches ``vout`` 18 clocks after it is accepted when nothing waits: the
@@ -583,7 +617,7 @@ and acknowledge through two-flop synchronizers. Its address, data and
 direction registers load only while request and acknowledge, as seen in
 ``pclk``, are both low, so they hold still whenever the core samples them.
 PREADY follows the acknowledge. The map, the access rules and the outcomes of
-colliding events are in ``doc/interface.rst``.
+colliding events are in *gazipur-osd interface*.
 
 
 Floorplan
@@ -666,13 +700,13 @@ lane memory strip                  30.76 um   four register files and their chan
 
 The widths are for the synthesized slice and fill its 184.46 um core. The
 lane's cells use the lane logic span, the lane channel and the rows above and
-below the lane memories. In the routed slice (``make signoff`` at
-``7d6a51d``) these rows, all those west of the bank block, hold 20,590 cells
-of 3,214 um2 (taps aside) in 7,388 um2, so they sit near 44% locally. The
-lane's ports are registered in the port strip and cross the bank block on M5
-and M6 over the banks, which block M1 to M4 only. Every macro has a 1.08 um
-halo. The 315 slice pins are on M4 along the 114.5 um spine edge, 0.36 um
-apart on average, grouped by port prefix with the clock pin at the middle.
+below the lane memories. In the final slice of ``81e9325`` these rows, all
+those west of the bank block, hold 20,473 cells of 3,212 um2 (taps aside) in
+7,388 um2, so they sit near 43% locally. The lane's ports are registered in
+the port strip and cross the bank block on M5 and M6 over the banks, which
+block M1 to M4 only. Every macro has a 1.08 um halo. The 315 slice pins are
+on M4 along the 114.5 um spine edge, 0.36 um apart on average, grouped by
+port prefix with the clock pin at the middle.
 
 Top
 ~~~
@@ -718,8 +752,10 @@ supply of 0.7 V these are 14 mV and 7 mV.
 Each slice has its own grid: rails on M1 and M2, and straps on M5 and M6 at a
 5.4 um pitch. Its M6 straps are its supply pins. The macros' supply stripes
 are on M4 and are joined by the M5 straps that pass over them, at least three
-over each bank. The top adds M7 straps over the whole die, which land on the
-slices' M6 pins, and a mesh on M8 and M9 fed at the SoC's bumps.
+over each bank. The top adds M7 straps, every 10.8 um over the spine and
+every 5.4 um over the slices, where they land on the slices' M6 pins, and a
+mesh of 2 um straps every 6 um on M8 and M9, fed at the SoC's bumps. The M9
+straps are the block's supply pins.
 
 We assume that the SoC's flip-chip array gives each rail a bump every 50 um in
 both directions over the block, each landing on a 16 um pad on the M9 straps,
@@ -784,7 +820,11 @@ scan twin, so they stay out of the chains.
 
 Scan shifts at 100 MHz. The chains are stitched after placement, so the RTL
 ties ``scan_out`` to 0, and a project script simulates a shift through every
-chain of the stitched netlist.
+chain of the stitched netlist. In the final netlists of ``81e9325`` each chain
+holds 3,573 flops of its slice and 989 or 990 of the top's, 4,562 or 4,563 in
+all, and every chain shifted without error in that script (``make -f
+scripts/checks.mk NETLIST_STAGE=final check-scan-shift``). The kit's scan
+flops have an inverted output only, so the chains of 4,563 flops invert.
 
 
 Port drivers, loads and scan budgets
@@ -807,10 +847,10 @@ Outputs                                Load      Reason
 ``scan_out``                           10 fF     to the SoC's test access
 =====================================  ========  ============================================
 
-The functional port budgets are in ``doc/integration.rst``. In ``shift`` the
-scan ports have 5 ns of the 10 ns period outside the block, both ways
-(``scan_in`` input delay and ``scan_out`` output delay at most 5 ns, minimum
-0). The tester's pins reach the block through the SoC's test routing and pads,
+The functional port budgets are in *gazipur-osd integration notes*. In
+``shift`` the scan ports have 5 ns of the 10 ns period outside the block, both
+ways (``scan_in`` input delay and ``scan_out`` output delay at most 5 ns,
+minimum 0). The tester's pins reach the block through the SoC's test routing and pads,
 whose delay is not known here, so we give them the same half period as APB.
 The longest inside path, from the south edge to slice 0 at the north end, is
 about 500 um and well under the 4.7 ns left after uncertainty. ``scan_en`` is
@@ -830,10 +870,11 @@ In ``shift`` every scan flop loads its scan input, and no chain runs from an
 APB register to a core register, since chain 15 ends in the APB registers.
 The data paths from APB to core registers are therefore not read in
 ``shift`` and keep only their setup check there. ``pclk`` reaches its
-registers about 440 ps before ``clk`` reaches the core's, so without that
-exception they would miss hold by as much. Chain 15 passes from the core
-clock to the APB clock through a lockup latch (``DLLx1``) that opens while
-the core clock is low.
+registers about 340 ps before ``clk`` reaches the core's (126.0 against
+463.5 ps at SS, section *Clocks and modes*), so without that exception they
+would miss hold by as much. Chain 15 passes from the core clock to the APB
+clock through a lockup latch (``DLLx1``) that opens while the core clock is
+low.
 
 The slice has one set of budgets, which the assembled top must meet. Every
 slice input is driven by ``BUFx4_ASAP7_75t_R`` and every output loads 2 fF. The
@@ -851,25 +892,26 @@ buffers. The slice, by contrast, takes its port registers into the 10.8 um
 strip beside its pins, and 40% of the period covers that and its clock
 tree's spread. The mirrored slices (4 to 7) see the same distances as the
 others, because the mirror keeps the pins on the spine edge. The routed top
-holds the budgets at every slice in both orientations, timed at SS for setup
-and FF for hold with the slices' views, whose arcs the flow derates to 1.15:
+holds the budgets at every slice in both orientations. The top's final stage
+report of ``81e9325`` times them at SS for setup and FF for hold, with the
+slices' views:
 
 =====  ===========  ==========================  ==========================
 Slice  Orientation  Setup slack in, out (ps)    Hold slack in, out (ps)
 =====  ===========  ==========================  ==========================
-0      R0           156.6, 124.2                60.9, 37.4
-1      R0           139.9, 69.9                 52.3, 32.6
-2      R0           213.4, 80.9                 42.5, 48.9
-3      R0           138.0, 83.0                 23.3, 27.2
-4      MY           123.9, 89.3                 55.1, 67.2
-5      MY           140.5, 56.1                 42.5, 33.1
-6      MY           163.9, 107.0                51.0, 39.9
-7      MY           114.7, 76.0                 32.3, 44.5
+0      R0           107.7, 136.1                81.8, 45.5
+1      R0           200.8, 273.5                67.1, 26.7
+2      R0           254.6, 175.7                57.2, 32.3
+3      R0           73.2, 68.0                  22.3, 30.7
+4      MY           90.2, 177.6                 87.3, 46.9
+5      MY           214.8, 254.8                51.2, 23.8
+6      MY           272.9, 177.3                54.4, 44.9
+7      MY           75.7, 107.8                 23.4, 43.5
 =====  ===========  ==========================  ==========================
 
-Flat timing of both netlists with their extracted wires agrees: the paths
-that cross a slice's edge have at least 52.5 ps of setup at SS and 24.2 ps
-of hold at FF (``runs/top-routed.rst``).
+Flat timing of both netlists with their extracted wires agrees. In the
+project's flat timing check at ``81e9325`` the paths that cross a slice's
+edge have at least 68.8 ps of setup at SS and 23.6 ps of hold at FF.
 
 
 Targets
