@@ -338,6 +338,8 @@ HANDOFF_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MEMORY_LEFS)
 HANDOFF_NETLISTS := $(TOP_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.v
 HANDOFF_SPEFS := $(TOP_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.spef
+HANDOFF_LAYOUTS ?= $(foreach level,$(TOP_RESULTS) $(SLICE_RESULTS),$(addprefix $(level)/6_final.,gds odb def v spef)) \
+  $(wildcard $(TOP_VIEW)/* $(SLICE_VIEW)/*) $(BUILD)/clock_report/summary.txt $(BUILD)/clock_report/clock_report.json
 
 # The same test as the stage macro above, with the stamps in the work folder
 handoff_stage = @set -e; \
@@ -359,8 +361,12 @@ handoff_sdc = for mode in func shift; do \
 .PHONY: handoff-views handoff-bad
 handoff: abstract-top clock-report handoff-views
 
+# A rebuild of the layouts while the stages run would mix old and new parts,
+# so the layouts' checksums at the start must hold at the end. If they do not,
+# the folder loses its SHA256SUMS and fails its check until it is made again.
 handoff-views:
 	@mkdir -p $(addprefix $(HANDOFF_WORK)/,stamps gds sdc netlist flat_timing activity power scan budgets)
+	@sha256sum $(HANDOFF_LAYOUTS) > $(HANDOFF_WORK)/layouts.sha256
 	$(call handoff_stage,gds,$(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds scripts/handoff_gds.py, \
 	  $(HANDOFF_WORK)/gds/check.txt, \
 	  python3 scripts/handoff_gds.py --top $(TOP_RESULTS)/6_final.gds --slice $(SLICE_RESULTS)/6_final.gds \
@@ -414,13 +420,18 @@ handoff-views:
 	$(call handoff_stage,assemble,$(shell python3 scripts/handoff_manifest.py sources) scripts/handoff_manifest.py, \
 	  $(HANDOFF)/SHA256SUMS, \
 	  python3 scripts/handoff_manifest.py assemble --out $(HANDOFF))
+	@sha256sum --check --quiet $(HANDOFF_WORK)/layouts.sha256 || { rm -f $(HANDOFF)/SHA256SUMS; \
+	  echo "handoff: the layouts changed while the hand-off was made; make it again"; exit 1; }
 	python3 scripts/check_handoff.py $(HANDOFF)
 
 # The hand-off checks on bad inputs, each of which must fail: the folder
 # without a file and with a changed one (hard-linked copies, so the views are
-# not copied again), the slice's GDS less one shape, the chains with two scan
-# inputs swapped, the flat netlist without the slice's module, the budgets
-# from the top's SDC, and the power without its activity.
+# not copied again), a layout that changes while the hand-off is made, the
+# slice's GDS less one shape, the chains with two scan inputs swapped, the
+# flat netlist without the slice's module, the budgets from the top's SDC,
+# and the power without its activity. The changing layout is a stand-in file
+# rewritten two seconds into a run whose stages are all kept, which takes
+# several seconds to digest its inputs.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 expect_failure = status=$$?; cat $(1); test $$status -eq 1 && grep -q $(2) $(1)
 handoff-bad:
@@ -434,6 +445,13 @@ handoff-bad:
 	sed 's/^u_slice_5 /u_slice_6 /' $(HANDOFF)/spef_map.txt > $(HANDOFF_BAD)/changed/spef_map.txt
 	python3 scripts/check_handoff.py $(HANDOFF_BAD)/changed > $(HANDOFF_BAD)/changed.log; \
 	  $(call expect_failure,$(HANDOFF_BAD)/changed.log,'^check_handoff: spef_map.txt does not match its SHA-256')
+	cp -al $(HANDOFF) $(HANDOFF_BAD)/rebuilt
+	echo before > $(HANDOFF_BAD)/layout.txt
+	(sleep 2; echo after > $(HANDOFF_BAD)/layout.txt) & \
+	  $(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_BAD)/rebuilt \
+	    HANDOFF_LAYOUTS=$(HANDOFF_BAD)/layout.txt > $(HANDOFF_BAD)/rebuilt.log 2>&1; status=$$?; wait; \
+	  cat $(HANDOFF_BAD)/rebuilt.log; test $$status -ne 0 && test ! -e $(HANDOFF_BAD)/rebuilt/SHA256SUMS \
+	  && grep -q '^handoff: the layouts changed while the hand-off was made' $(HANDOFF_BAD)/rebuilt.log
 	python3 tests/fixtures/drop_gds_shape.py $(SLICE_RESULTS)/6_final.gds $(HANDOFF_BAD)/osd_slice_cut.gds
 	python3 scripts/handoff_gds.py --top $(TOP_RESULTS)/6_final.gds --slice $(HANDOFF_BAD)/osd_slice_cut.gds \
 	  > $(HANDOFF_BAD)/gds.log; $(call expect_failure,$(HANDOFF_BAD)/gds.log,'differ in cell osd_slice')
@@ -455,8 +473,8 @@ handoff-bad:
 	  --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)" --slice-lib $(SLICE_VIEW)/osd_slice_typical.lib \
 	  --slice-lef $(SLICE_VIEW)/osd_slice.lef --work $(HANDOFF_BAD)/power --out $(HANDOFF_BAD)/power.txt \
 	  > $(HANDOFF_BAD)/power.log; $(call expect_failure,$(HANDOFF_BAD)/power.log,'workload.saif is missing')
-	@echo "handoff-bad: the missing and changed files, the cut GDS, the swapped chains, the lone top netlist," \
-	  "the top's SDC as the slice's and the missing activity were caught"
+	@echo "handoff-bad: the missing and changed files, the changing layout, the cut GDS, the swapped chains," \
+	  "the lone top netlist, the top's SDC as the slice's and the missing activity were caught"
 
 # Feed points of the top's drop analysis at the assumed bumps. The M9 straps
 # are the same from the floorplan on; the file is committed.
