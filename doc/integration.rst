@@ -328,6 +328,442 @@ the slices have a typical timing view only, so every timing figure through a
 macro (taken with a 10% derate), the power, and the IR drop are estimates.
 
 
+Hand-off files and slice budgets
+--------------------------------
+
+``make handoff`` writes the files below into ``build/handoff``. Each is
+copied from the current build of the layouts and their reports, or made from
+them. The target first brings both levels, their abstracts and the clock
+report up to date, and then runs ``make handoff-views``, which does the rest
+with the layouts as they stand. Every part is a stage of its own that runs
+again only when the content of its inputs changes, so a rebuild of either
+level renews what depends on it and keeps the rest. After a rebuild of both
+levels the hand-off took 21 minutes at three sessions, most of it for the
+testbench runs and the power, and with nothing changed it takes a few
+seconds. Nothing in ``build/handoff`` is kept in git.
+
+The list is kept in ``scripts/handoff_manifest.py``, and the table below is
+printed from it (``python3 scripts/handoff_manifest.py rst``). The folder
+also holds the list as ``MANIFEST.txt`` and the checksums as
+``SHA256SUMS``. ``scripts/check_handoff.py`` runs at the end of every
+``make handoff`` and fails when a listed file is missing or empty, when the
+folder holds a file that the list does not, or when a file does not match its
+checksum. ``make handoff-bad`` shows it failing on a copy of the folder
+without ``osd_slice_fast.lib`` and on one with a changed ``spef_map.txt``, and
+shows each script below failing on a bad input of its own. A layout that
+changes while the stages run would mix old and new parts, so the target
+compares the layouts' checksums at its end with those at its start. On a
+difference it fails and removes ``SHA256SUMS``, and the folder fails its
+check until the hand-off is made again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 28 8 8 4
+
+   * - File
+     - What it is
+     - How it was made
+     - Corner
+     - Mode
+     - In git
+   * - ``gazipur_osd.gds``
+     - the block: the top with its eight slices merged
+     - final stage of the top (merge of the slice's GDS), checked by handoff_gds.py
+     - -
+     - -
+     - no
+   * - ``osd_slice.gds``
+     - the slice's own layout
+     - final stage of the slice
+     - -
+     - -
+     - no
+   * - ``gds_check.txt``
+     - the check that the block's GDS holds the slice's in all eight places
+     - handoff_gds.py
+     - -
+     - -
+     - no
+   * - ``gazipur_osd_flat.v``
+     - both levels' final netlists in one file: every cell and memory of the block
+     - handoff_netlist.py
+     - -
+     - -
+     - no
+   * - ``gazipur_osd.v``
+     - the top's final netlist, with osd_slice as a cell
+     - final stage of the top
+     - -
+     - -
+     - no
+   * - ``osd_slice.v``
+     - the slice's final netlist
+     - final stage of the slice
+     - -
+     - -
+     - no
+   * - ``gazipur_osd.spef``
+     - extracted parasitics of the top without the slices
+     - final stage of the top
+     - all
+     - -
+     - no
+   * - ``osd_slice.spef``
+     - extracted parasitics of the slice, read for each instance
+     - final stage of the slice
+     - all
+     - -
+     - no
+   * - ``spef_map.txt``
+     - which SPEF goes with which instance path
+     - handoff_netlist.py, from the top's netlist
+     - -
+     - -
+     - no
+   * - ``osd_slice.lef``
+     - the slice's abstract
+     - abstract of the slice's final database
+     - -
+     - -
+     - no
+   * - ``osd_slice_slow.lib``
+     - the slice's timing view
+     - abstract of the slice's final database, a session for each corner
+     - SS
+     - all
+     - no
+   * - ``osd_slice_typical.lib``
+     - the slice's timing view
+     - abstract of the slice's final database, a session for each corner
+     - TT
+     - all
+     - no
+   * - ``osd_slice_fast.lib``
+     - the slice's timing view
+     - abstract of the slice's final database, a session for each corner
+     - FF
+     - all
+     - no
+   * - ``osd_slice_func.sdc``
+     - the slice's constraints and port budgets, as sign-off reads them
+     - handoff_sdc.tcl on the slice's final database
+     - -
+     - func
+     - no
+   * - ``osd_slice_shift.sdc``
+     - the slice's constraints and port budgets, as sign-off reads them
+     - handoff_sdc.tcl on the slice's final database
+     - -
+     - shift (scan_en held at 1)
+     - no
+   * - ``slice_budgets.txt``
+     - the slice's budgets against the flat slack of each interface, with the top's registers
+     - handoff_budgets.py from the slice's SDC, the flat timing run and the top's DEF
+     - SS, FF
+     - func, shift
+     - no
+   * - ``gazipur_osd.lef``
+     - the block's abstract
+     - abstract of the top's final database
+     - -
+     - -
+     - no
+   * - ``gazipur_osd_slow.lib``
+     - the block's timing view
+     - abstract of the top's final database with the slice's view, a session for each corner
+     - SS
+     - all
+     - no
+   * - ``gazipur_osd_typical.lib``
+     - the block's timing view
+     - abstract of the top's final database with the slice's view, a session for each corner
+     - TT
+     - all
+     - no
+   * - ``gazipur_osd_fast.lib``
+     - the block's timing view
+     - abstract of the top's final database with the slice's view, a session for each corner
+     - FF
+     - all
+     - no
+   * - ``gazipur_osd_func.sdc``
+     - the block's constraints and port budgets, as sign-off reads them
+     - handoff_sdc.tcl on the top's final database
+     - -
+     - func
+     - no
+   * - ``gazipur_osd_shift.sdc``
+     - the block's constraints and port budgets, as sign-off reads them
+     - handoff_sdc.tcl on the top's final database
+     - -
+     - shift (scan_en held at 1)
+     - no
+   * - ``flat_timing.txt``
+     - flat timing of both levels with extracted parasitics: slack of every run
+     - check_flat_timing.py, as make flat-timing runs it
+     - SS, FF
+     - func, shift
+     - no
+   * - ``flat_timing_func_slow_summary.txt``
+     - flat timing figures of one run
+     - flat_timing.tcl
+     - SS
+     - func
+     - no
+   * - ``flat_timing_func_slow_setup_paths.txt``
+     - the 20 worst setup paths, with the clock paths
+     - flat_timing.tcl
+     - SS
+     - func
+     - no
+   * - ``flat_timing_func_slow_hold_paths.txt``
+     - the 20 worst hold paths, with the clock paths
+     - flat_timing.tcl
+     - SS
+     - func
+     - no
+   * - ``flat_timing_func_fast_summary.txt``
+     - flat timing figures of one run
+     - flat_timing.tcl
+     - FF
+     - func
+     - no
+   * - ``flat_timing_func_fast_setup_paths.txt``
+     - the 20 worst setup paths, with the clock paths
+     - flat_timing.tcl
+     - FF
+     - func
+     - no
+   * - ``flat_timing_func_fast_hold_paths.txt``
+     - the 20 worst hold paths, with the clock paths
+     - flat_timing.tcl
+     - FF
+     - func
+     - no
+   * - ``flat_timing_shift_slow_summary.txt``
+     - flat timing figures of one run
+     - flat_timing.tcl
+     - SS
+     - shift
+     - no
+   * - ``flat_timing_shift_slow_setup_paths.txt``
+     - the 20 worst setup paths, with the clock paths
+     - flat_timing.tcl
+     - SS
+     - shift
+     - no
+   * - ``flat_timing_shift_slow_hold_paths.txt``
+     - the 20 worst hold paths, with the clock paths
+     - flat_timing.tcl
+     - SS
+     - shift
+     - no
+   * - ``flat_timing_shift_fast_summary.txt``
+     - flat timing figures of one run
+     - flat_timing.tcl
+     - FF
+     - shift
+     - no
+   * - ``flat_timing_shift_fast_setup_paths.txt``
+     - the 20 worst setup paths, with the clock paths
+     - flat_timing.tcl
+     - FF
+     - shift
+     - no
+   * - ``flat_timing_shift_fast_hold_paths.txt``
+     - the 20 worst hold paths, with the clock paths
+     - flat_timing.tcl
+     - FF
+     - shift
+     - no
+   * - ``power.txt``
+     - full-load and idle power of each slice, the top and the block, standard cells and memories apart
+     - handoff_power.py on the final netlists and SPEFs, activity of the workload and idle runs
+     - TT
+     - func
+     - no
+   * - ``power.json``
+     - the same figures, for scripts
+     - handoff_power.py
+     - TT
+     - func
+     - no
+   * - ``clock_report.txt``
+     - clock arrival and skew of each level and of both flat
+     - make clock-report
+     - SS, FF
+     - func, shift
+     - no
+   * - ``clock_report.json``
+     - the same figures, for scripts
+     - make clock-report
+     - SS, FF
+     - func, shift
+     - no
+   * - ``scan_chains.txt``
+     - the 16 scan chains: ports, lengths, clocks and the lockup latch
+     - scan_chains.py on the final netlists
+     - -
+     - shift
+     - no
+   * - ``scan_chains.json``
+     - the same, for scripts
+     - scan_chains.py
+     - -
+     - shift
+     - no
+
+Some of these files need a word more:
+
+* The block's GDS is the top's final GDS, into which the flow merges the
+  slice's. ``scripts/handoff_gds.py`` checks that it places eight instances
+  of ``osd_slice`` and that the cell tree under ``osd_slice`` equals the
+  slice's own GDS shape for shape. Note that every standard cell that both
+  levels use comes out of the merge with each of its shapes twice, on the
+  same spot. The check counts such a pair as one shape and reports how many
+  there are (25,540 in 233 cells).
+* The flat netlist holds the slice's module and then the top's, as flat
+  timing reads them. ``spef_map.txt`` gives the SPEF of the top and of each
+  slice instance, which is read with ``read_spef -path``.
+* The SDC of each level and mode is written from the level's final database
+  with the mode given as sign-off gives it, each mode in a session of its
+  own. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``.
+* Flat timing runs the check of ``make flat-timing`` into the hand-off's own
+  work folder, three sessions at once, and the hand-off fails with it. Each
+  session also lists the worst setup and hold path through every port of
+  every slice, which the budget table below reads.
+* Power comes from the testbench runs ``workload`` (full load) and ``idle``
+  on the final netlists with their SPEF, at TT, each slice with its own
+  activity. The memories' power rests on their typical-only views, so their
+  figures and every total that holds them are estimates.
+* ``scripts/scan_chains.py`` traces the chains in the final netlists as the
+  scan shift check does, and fails unless each of the 16 chains runs from
+  ``scan_in[k]`` to ``scan_out[k]`` and the one lockup latch is on chain 15.
+
+Slice budgets
+~~~~~~~~~~~~~
+
+The slice is signed off alone against one set of port budgets, the delays
+outside it in ``osd_slice_func.sdc`` and ``osd_slice_shift.sdc``. Each counts
+from the mean clock arrival at the slice's port registers, and every minimum
+delay is 0. The spine's wire between a slice port register and the top's
+register gets 60% of the period in each direction, and the scan ports get
+10% in ``func`` and 30% in ``shift``.
+
+The table gives each interface's budget and the top's registers on its worst
+paths, with their distance from the slice pin, and the worst slack that the
+assembled top leaves on paths through the interface in flat timing. The
+distance is the Manhattan distance from the register's place to the pin's
+centre, from the nearest to the farthest of the eight slices. The slack
+belongs to the whole path from one register to the other, so it is what is
+left after both the top's part and the slice's part. Setup and hold are the
+worst over SS and FF and all eight slices. ``scripts/handoff_budgets.py``
+prints the table into ``build/handoff_work/budgets``, and the hand-off's
+``slice_budgets.txt`` also names the worst path of each interface, mode and
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Budget func, shift (ps)
+     - Top's registers
+     - Distance (um)
+     - Flat slack func, setup and hold (ps)
+     - Flat slack shift, setup and hold (ps)
+   * - segment input, in
+     - ``seg_valid``, ``seg_data``, ``seg_last``, ``seg_box``
+     - 533.3, 6000.0
+     - ``u_seg_relay``
+     - 63 to 259
+     - 98.4, 79.3
+     - 8936.3, 79.3
+   * - segment input, out
+     - ``seg_ready``
+     - 533.3, 6000.0
+     - ``u_intake``
+     - 37 to 383
+     - 193.6, 55.7
+     - 9031.5, 55.7
+   * - lane writes, in
+     - ``wr_ready``
+     - 533.3, 6000.0
+     - ``u_xbar``
+     - 26 to 273
+     - 197.6, 76.2
+     - 9035.5, 76.2
+   * - lane writes, out
+     - ``wr_valid``, ``wr_addr``, ``wr_data``
+     - 533.3, 6000.0
+     - ``u_xbar``, ``u_xbar.u_clock_gate``
+     - 13 to 303
+     - 74.5, 23.7
+     - 8912.4, 23.7
+   * - bank writes, in
+     - ``bank_wr_valid``, ``bank_wr_addr``, ``bank_wr_data``
+     - 533.3, 6000.0
+     - ``u_xbar``
+     - 6 to 324
+     - 81.3, 63.1
+     - 8919.2, 63.1
+   * - bank writes, out
+     - ``bank_wr_ready``
+     - 533.3, 6000.0
+     - ``u_xbar``
+     - 52 to 315
+     - 117.9, 40.8
+     - 8955.8, 40.8
+   * - reads, in
+     - ``bank_rd_valid``, ``bank_rd_addr``
+     - 533.3, 6000.0
+     - ``u_compositor.u_read_net``
+     - 9 to 322
+     - 138.0, 54.3
+     - 8975.9, 54.3
+   * - reads, out
+     - ``rd_valid``, ``rd_data``
+     - 533.3, 6000.0
+     - ``u_compositor.u_read_net``
+     - 12 to 304
+     - 81.1, 47.4
+     - 8919.0, 47.4
+   * - lane status, out
+     - ``lane_busy``, ``lane_overflow``
+     - 533.3, 6000.0
+     - ``u_intake``, ``u_regs``
+     - 38 to 380
+     - 131.6, 51.3
+     - 8969.5, 51.3
+   * - reset, in
+     - ``rst_n``
+     - 533.3, 6000.0
+     - ``u_reset_ctrl``
+     - 2 to 59
+     - 504.2, 44.5
+     - 9342.1, 44.5
+   * - scan, in
+     - ``scan_en``, ``scan_in``
+     - 88.9, 3000.0
+     - ``port scan_in``
+     - 65 to 443
+     - 129.9, 22.3
+     - 4056.7, 22.3
+   * - scan, out
+     - ``scan_out``
+     - 88.9, 3000.0
+     - ``u_compositor.u_blend``, ``u_compositor.u_blend.g_pixel[1].g_channel[2].u_channel``, ``u_compositor.u_blend.g_pixel[2].g_channel[1].u_channel`` and 7 more
+     - 3 to 163
+     - 436.4, 33.8
+     - 9274.3, 33.8
+
+These figures come from the hand-off of the layouts that commit ``6a7f096``
+builds (run record *Hand-off views*). ``scan_en`` is held constant in both
+modes, so no path through it is timed. A slice's scan outputs continue their
+chains in the top's flops, so their registers are whichever flops the
+chains reach next, most of them in the compositor.
+
+
 Reading the views
 -----------------
 
