@@ -464,6 +464,30 @@ pins.
      - 3,454
      - 23.4
      - 302.7
+   * - tree cells of the first flavour, memory leaf buffers the strongest of them (``clock-tree-roots.rst``)
+     - tree
+     - 14.1
+     - 0.0
+     - 10.3
+     -
+     -
+     - 33,563
+     - 5,363.0
+     - 2,163
+     - 14.2
+     - 249.4
+   * - the same
+     - routed
+     - 33.7
+     - 0.0
+     - 9.2
+     - 98
+     - 0
+     - 34,361
+     - 5,442.9
+     - 2,979
+     - 18.2
+     - 240.7
 
 Top after the clock tree
 ------------------------
@@ -717,3 +741,51 @@ top's own registers at SS.
      - 8,465
      - 30.7
      - 615.7
+   * - slice pins and top sinks behind two roots, tree cells of the first flavour, no repair on global routes (``clock-tree-roots.rst``)
+     - tree
+     - 5.3
+     - 0.0
+     - 5.0
+     -
+     -
+     - 60,693
+     - 10,690.5
+     - 2,473
+     - 18.6
+     - 457.1
+   * - the same, after the ECO
+     - routed
+     - 10.0
+     - 0.0
+     - 11.2
+     - 28
+     - 0
+     - 62,942
+     - 10,853.4
+     - 3,663
+     - 30.1
+     - 463.5
+   * - setup and design rules repaired on global routes again, hold left to the ECO, rst_n buffered
+     - global route
+     - 16.9
+     - 0.0
+     - -12.2
+     - 35
+     -
+     - 71,155
+     - 11,510.7
+     - 2,527
+     - 36.6
+     - 485.8
+   * - the same, after the ECO (final)
+     - routed
+     - 28.1
+     - 0.0
+     - 10.1
+     - 35
+     - 0
+     - 72,588
+     - 11,623.4
+     - 3,960
+     - 31.9
+     - 451.7
