@@ -240,6 +240,10 @@ module osd_tb
     int total;
     if (u_score.expected.size() != 0)
       complain($sformatf("%0d video beats never left vout", u_score.expected.size()));
+    $display("probes: %0d clock gates, %0d register files", gate_probes, file_probes);
+    if (file_clock_faults != 0)
+      complain($sformatf("%0d register file clock or mask faults, the first: %s", file_clock_faults,
+                         first_file_fault));
     total = errors + u_score.errors + u_apb.errors + u_cases.errors;
     $display("summary: test %s, %0d video beats in, %0d out, %0d box pixels (%0d with glyph), %0d APB accesses",
              test_name, u_score.beats_in, u_score.beats_out, u_score.box_pixels, u_score.glyph_pixels,
@@ -1642,9 +1646,16 @@ module osd_tb
       idle_core_outputs = core_outputs;
       idle_apb_outputs = {apb_prdata, apb_pready, apb_pslverr};
       idle_watch = 1'b1;
+      gates_watched = 1'b1;
       start_ns = $realtime;
       repeat (4000) @(negedge clk);
       idle_watch = 1'b0;
+      gates_watched = 1'b0;
+      // Each unit's clock gate must stay shut while the block is idle. Only a
+      // run with the probes bound sees the gates.
+      if (gate_edges != 0)
+        complain($sformatf("%0d gated clock edges during the idle window, the first in %s", gate_edges,
+                           first_gate));
       $display("FIGURE idle_start_ns %0.1f", start_ns);
       $display("FIGURE idle_end_ns %0.1f", $realtime);
 

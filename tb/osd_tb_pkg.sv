@@ -149,4 +149,15 @@ package osd_tb_pkg;
     return value ^ (value << 5);
   endfunction
 
+  // Filled by the probes that the project's probe check binds into every clock
+  // gate cell and register file. Sign-off binds none, because its benches may
+  // not reach inside the design, so these counts stay at 0 there.
+  bit          gates_watched;
+  int unsigned gate_probes;
+  int unsigned gate_edges;
+  string       first_gate;
+  int unsigned file_probes;
+  int unsigned file_clock_faults;
+  string       first_file_fault;
+
 endpackage

@@ -1,5 +1,21 @@
 // Slice testbench: bank traffic against a cycle model, and labels through the lane ports
+
+// Filled by the probes that the project's probe check binds into the clock
+// gate cells and register files. Sign-off binds none.
+package osd_slice_tb_pkg;
+
+  bit          gates_watched;
+  int unsigned gate_probes;
+  int unsigned gate_edges;
+  string       first_gate;
+  int unsigned file_probes;
+  int unsigned file_clock_faults;
+  string       first_file_fault;
+
+endpackage
+
 module osd_slice_tb;
+  import osd_slice_tb_pkg::*;
 
   // clock
   real period_ns;
@@ -1059,6 +1075,37 @@ module osd_slice_tb;
     wr_checked = 1'b0;
   endtask
 
+  // An idle slice, with no label, no credit out and no bank traffic, clocks
+  // nothing behind its gates, and its scan outputs stand still with scan_en
+  // at 0. That holds for the RTL, whose scan outputs are tied low, and for a
+  // stitched netlist, whose scan outputs are the last flop of each chain. The
+  // gates are only seen in a run with the probes bound.
+  task automatic idle_test();
+    logic [1:0] idle_scan_out;
+    drain_banks();
+    wait_lane_idle(20000);
+    repeat (64) begin
+      if (wr_held != 0 || seg_credits != osd_pkg::SEG_CREDITS) begin
+        @(negedge clk);
+      end
+    end
+    repeat (8) @(negedge clk);
+    idle_scan_out = scan_out;
+    gate_edges = 0;
+    gates_watched = 1'b1;
+    repeat (500) begin
+      @(negedge clk);
+      if (scan_out !== idle_scan_out) begin
+        fail($sformatf("scan_out moved from %b to %b while the slice was idle", idle_scan_out, scan_out));
+        idle_scan_out = scan_out;
+      end
+    end
+    gates_watched = 1'b0;
+    if (gate_edges != 0) begin
+      fail($sformatf("%0d gated clock edges while the slice was idle, the first in %s", gate_edges, first_gate));
+    end
+  endtask
+
   // reset
   task automatic apply_reset(input int clocks);
     @(negedge clk);
@@ -1112,9 +1159,6 @@ module osd_slice_tb;
     apply_reset(50);
     repeat (2) @(negedge clk);
     check_banks = 1'b1;
-    if (scan_out !== 2'b00) begin
-      fail("scan_out not tied low");
-    end
 
     fill_banks();
     same_word_test();
@@ -1141,7 +1185,12 @@ module osd_slice_tb;
     fill_banks();
     random_test(3000, -1, -1, -1);
     readback_test(1'b1);
+    idle_test();
 
+    $display("probes: %0d clock gates, %0d register files", gate_probes, file_probes);
+    if (file_clock_faults != 0) begin
+      fail($sformatf("%0d register file clock or mask faults, the first: %s", file_clock_faults, first_file_fault));
+    end
     if (bank_credits_returned > bank_writes_sent) begin
       fail($sformatf("%0d credits returned for %0d writes", bank_credits_returned, bank_writes_sent));
     end
