@@ -13,6 +13,12 @@ handoff`` writes (*gazipur-osd integration notes*, section *Hand-off views*).
 
 Release commit: (set at tagging)
 
+**Draft.** Release 1.0 has not been made: no ``--release`` run, no ``make
+signoff`` from a clean clone, no tag. Since this note was written the top was
+rebuilt at ``6a7f096`` (top GDS ``43c38867...``, slice GDS unchanged), and the
+top's whole sign-off on that layout has not reached a verdict (README,
+*Status*).
+
 The RTL has been frozen since ``a4436c0``. The figures below belong to the
 layouts that commit ``81e9325`` builds (top GDS ``11236f73...``, slice GDS
 ``1412287e...``), whose clock trees are of LVT buffers and whose top drives
