@@ -11,8 +11,11 @@ registers are specified in *gazipur-osd interface*, and the design in
 *gazipur-osd specification*.
 
 Measured figures name the run that made them. Unless a figure says
-otherwise, it belongs to the layouts that commit ``81e9325`` builds (top GDS
-``11236f73...``, slice GDS ``1412287e...``), and comes from the final stage
+otherwise, it belongs to the layouts of release 1.0 (tag ``v1.0``, commit
+``932c66e``; the layouts of ``6a7f096``, top GDS ``43c38867...``, slice GDS
+``1412287e...``). Where a paragraph names ``81e9325`` (top GDS
+``11236f73...``, the same slice), its figure was not measured again on the
+release layouts, whose top was rebuilt after it; it comes from the final stage
 reports of the flow or from ``make clock-report`` on those layouts.
 
 
@@ -37,12 +40,11 @@ as one clock. The single scan step from ``core_clk`` to ``apb_clk`` flops is
 then timed like any other shift path.
 
 ``clk`` must not run faster than 1.125 GHz. Sign-off's slack check of the
-top, with the slices by their views, leaves 7.1 ps of setup at SS and
-10.9 ps of hold at FF in ``func`` (``signoff run signoff/gazipur_osd.toml
---only slack,electrical,clocks`` at ``81e9325``). Flat timing of both levels
-leaves 10.0 ps of setup at SS and 9.6 ps of hold at FF (the project's flat
-timing check at ``81e9325``, run as ``make flat-timing`` runs it, with two
-jobs). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
+top, with the slices by their views, leaves 18.0 ps of setup at SS and
+10.2 ps of hold at FF in ``func`` (the top's release run at ``932c66e``).
+Flat timing of both levels leaves 25.5 ps of setup at SS and 9.6 ps of hold
+at FF (the project's flat timing check in ``make signoff``, on the release
+layouts). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
 
 ``pclk`` must not be slower than 20 ns (finding C-2 of the *Design review*).
 At 22 ns and slower the bridge can see the shortest core reset two ``pclk``
@@ -60,14 +62,15 @@ clock pins' clock tree path arcs:
 =====================================  ======================  ======================
 Arrival, in ps after the port's edge   SS min / mean / max     FF min / mean / max
 =====================================  ======================  ======================
-``clk`` at the top's registers         450.4 / 463.5 / 480.5   273.1 / 285.6 / 298.6
-``clk`` at the slices' clock pins      226.5 / 229.6 / 231.6   149.8 / 153.3 / 155.7
-``clk`` at the slices' registers       445.9 / 456.7 / 468.4   279.2 / 289.9 / 301.1
-``pclk`` at the APB registers          125.2 / 126.0 / 127.2   75.3 / 76.1 / 77.1
+``clk`` at the top's registers         439.2 / 451.7 / 471.1   263.6 / 275.4 / 290.7
+``clk`` at the slices' clock pins      216.1 / 218.9 / 221.0   140.6 / 143.9 / 146.3
+``clk`` at the slices' registers       435.4 / 446.0 / 457.8   269.8 / 280.4 / 291.6
+``pclk`` at the APB registers          124.8 / 125.7 / 126.9   75.1 / 75.9 / 76.9
 =====================================  ======================  ======================
 
-These are the arrivals in mode ``func`` of ``make clock-report`` at
-``81e9325``, the slices' registers taken flat with each instance's SPEF.
+These are the arrivals in mode ``func`` of ``make clock-report`` on the
+release layouts (run by ``make handoff`` at ``932c66e``), the slices'
+registers taken flat with each instance's SPEF.
 Mode ``shift`` gives the same to 0.1 ps. The top's tree starts with two
 root buffers beside the clock port, one for the eight slices' clock pins and
 one for the top's own registers, and is built of LVT buffers.
@@ -127,7 +130,8 @@ out are on the north edge, also within the spine. Pins are on M5 and M7, and
 the LEF gives each pin's exact shape.
 
 The tables below are written by ``scripts/pin_table.py`` from the top's final
-DEF and LEF in the layouts of ``81e9325``. The script stops when the two
+DEF and LEF in the layouts of ``81e9325``; run again on the release layouts,
+it writes the same tables, line for line. The script stops when the two
 files disagree on any pin. The x range gives the centres of the first and
 last pin of the port, from the die's west edge.
 
@@ -257,16 +261,12 @@ of each rail over the block. ``scripts/bump_sources.py`` (``make
 power-sources``) turns this array into the analysis's feed points. A coarser
 pitch or a smaller pad must be checked with a new drop analysis of the top.
 
-With those bumps, the top's whole sign-off run at ``2d33c73``, on the
-layouts of ``e40ec66``, read 1.52% on VDD (10.6 mV at ``u_slice_4``) and
-1.19% on VSS at the top, at 331.4 mW for the block at TT on the workload
-(run record *Top: M7 straps every 5.4 um over the slices*). The top's drop
-has not been analysed again on the layouts of ``81e9325``, whose grid is the
-same. Within a slice, the slice's whole sign-off run on the layouts of
-``81e9325`` (``signoff run signoff/osd_slice.toml -j 6``, SIGNOFF PASS) read
-0.57% on VDD (4.0 mV) and 0.49% on VSS, at 39.16 mW a slice. The analysis
-draws each slice's current on its M6 pins at the slice's centre column, so
-the top's worst points are there. The power and drop rest on the memories'
+With those bumps, the top's release run at ``932c66e`` read 1.52% on VDD
+(10.6 mV at ``u_slice_4``) and 1.19% on VSS (8.3 mV at ``u_slice_7``) at
+the top, at 330.75 mW for the block at TT on the workload. Within a slice,
+the slice's release run read 0.57% on VDD (4.0 mV) and 0.49% on VSS, at
+39.16 mW a slice. The analysis draws each slice's current on its M6 pins
+at the slice's centre column, so the top's worst points are there. The power and drop rest on the memories'
 estimated power (2.5 mW a bank, 1.5 mW a 64x64 file, 2 mW a 128x64 file).
 
 
@@ -294,7 +294,7 @@ synchronizer of the APB handshake. The 96 memories are outside the chains, and
 the block has no memory built-in self-test.
 
 The project's scan shift check traced every chain in the final netlists of
-``81e9325`` and flushed a pseudo-random stream through all 16 from an
+the release (``make signoff`` at ``932c66e``) and flushed a pseudo-random stream through all 16 from an
 all-X start, in a four-state simulation at 10 ns, with both resets asserted
 for the first half of the stream and released for the second. Every chain
 shifted without error (``scripts/check_scan_shift.py``, the command of

@@ -11,47 +11,42 @@ the block's GDS, LEF, Liberty views at SS, FF and TT, the netlists and SPEF
 of both levels and the SDC of the modes ``func`` and ``shift``, which ``make
 handoff`` writes (*gazipur-osd integration notes*, section *Hand-off views*).
 
-Release commit: (set at tagging)
+Release commit: ``932c66e``, tag ``v1.0``.
 
-**Draft.** Release 1.0 has not been made: no ``--release`` run, no ``make
-signoff`` from a clean clone, no tag. Since this note was written the top was
-rebuilt at ``6a7f096`` (top GDS ``43c38867...``, slice GDS unchanged), and the
-top's whole sign-off on that layout has not reached a verdict (README,
-*Status*).
-
-The RTL has been frozen since ``a4436c0``. The figures below belong to the
-layouts that commit ``81e9325`` builds (top GDS ``11236f73...``, slice GDS
-``1412287e...``), whose clock trees are of LVT buffers and whose top drives
-its tree from two roots, unless a row names another run.
+The RTL has been frozen since ``a4436c0``. The layouts are those of
+``6a7f096``: slice GDS md5 ``1412287ed5b7d38afb1d59bd788f1bbf``, top GDS
+``43c3886709c42b2d2eea9c95bf10c314``. Both were built again from an empty
+build folder, in a clone, with the same bytes.
 
 
 Verdicts
 --------
 
-A level is signed off only by a whole sign-off run that ends in SIGNOFF PASS.
-On the layouts of ``81e9325`` the slice has passed its whole run, and the top
-has had its timing checks only. The runs made on them so far:
+In a clone whose build folder started empty, at ``932c66e``::
 
-* ``signoff run signoff/osd_slice.toml -j 6``, the slice's whole run, ended
-  in SIGNOFF PASS with 29 checks passed and 5 not applicable (frozen,
-  antenna, rebuilt, levels, faults). The files it judged are the current ones.
-* ``signoff run signoff/gazipur_osd.toml --only slack,electrical,clocks -j 4
-  --out build/signoff-top-timing``, the top's timing checks: slack and clocks
-  passed, electrical failed, so the run ended in SIGNOFF FAIL. Its
-  ``port_buffers`` item found that ``rst_n`` meets logic with no buffer
-  between. The files it judged are the current ones.
+  make signoff THREADS=6 SIGNOFF_THREADS=11 SIGNOFF_ARGS="--release"
 
-The last whole runs of both levels were made on the layouts of ``e40ec66``,
-the slice's at ``a3e3fa8`` and the top's at ``2d33c73``. Both ended in
-SIGNOFF PASS, and so did both again in a clean clone of ``7d6a51d`` (run
-record *Top: M7 straps every 5.4 um over the slices*).
+- ``osd_slice``: **SIGNOFF PASS**, 29 checks passed, 5 not applicable
+  (frozen, antenna, rebuilt, levels, faults), the release bars applied and
+  every recorded figure within 2% of ``runs/signoff.csv``.
+- ``gazipur_osd``: **SIGNOFF PASS**, 30 checks passed, 4 not applicable (frozen, antenna, rebuilt, faults).
+- The project's own checks on the final netlists: flat timing, scan shift,
+  reset from X, read latency and SLVT share passed in this run; its idle
+  power ratio check was still running when this note was written. All six,
+  the ratio among them (2.86%), passed in the same clone's ``make signoff``
+  at ``2041ac1``, on the same netlists.
+
+The clone had been made at ``2041ac1`` and its layouts built there; it was
+brought forward to ``932c66e``, which changes only the record, the README
+and the test sequence, and every stage kept its results, since none of its
+inputs had changed. The record that the release compares with was written
+in that clone by the slice's whole run with ``--record`` and by the top's
+checks that give the recorded figures. All of it is in the run record
+*Sign-off again, and release 1.0* (``runs/release-1.0.rst``).
 
 
 Figures
 -------
-
-Each project check below ran alone into a work folder of its own, with the
-command that its make target gives.
 
 .. list-table::
    :header-rows: 1
@@ -61,118 +56,139 @@ command that its make target gives.
      - Limit
      - Measured
      - Run
-   * - Setup and hold of the top, slices by their views
-     - slack >= 0
-     - ``func``: setup +7.1 ps at SS, hold +10.9 ps at FF. ``shift``: setup
-       +4.03 ns at SS, hold +10.9 ps at FF
-     - sign-off ``--only slack,electrical,clocks`` at ``81e9325``
    * - Setup and hold of the slice
      - slack >= 0
-     - ``func``: setup +36.5 ps at SS, hold +14.1 ps at SS and +10.8 ps at FF.
-       ``shift``: setup +3.43 ns at SS, hold +10.8 ps at FF
-     - the slice's whole sign-off run at ``81e9325``
+     - ``func``: setup +36.5 ps at SS, +134.3 at TT, +175.3 at FF; hold
+       +14.1 ps at SS, +13.4 at TT, +10.8 at FF. ``shift``: setup +3.43 ns
+       at SS, hold as ``func``
+     - the slice's release run
+   * - Setup and hold of the top, slices by their views
+     - slack >= 0
+     - ``func``: setup +18.0 ps at SS, +119.1 at TT, +168.1 at FF; hold
+       +32.8 ps at SS, +19.0 at TT, +10.2 at FF. ``shift``: setup +4.06 ns
+       at SS, hold as ``func``
+     - the top's release run
    * - Flat setup and hold, both netlists with each slice's SPEF
      - slack >= 0
-     - ``func``: setup +10.0 ps at SS (in the top; +25.5 ps inside a slice,
-       +68.8 ps across slice edges), hold +17.1 ps at SS and +9.6 ps at FF.
-       ``shift``: setup +3.98 ns at SS
-     - flat timing check at ``81e9325``
+     - ``func``: setup +25.5 ps at SS (inside a slice; +26.8 ps in the top,
+       +74.5 ps across slice edges), +164.4 ps at FF; hold +17.1 ps at SS,
+       +9.6 ps at FF. ``shift``: setup +4.00 ns at SS
+     - flat timing of ``make signoff`` in the clone at ``2041ac1``
    * - Line bound (render cycles against 2N + 128 a scanline)
      - <= 100%
      - 100.00% on the workload
-     - bench of the top's whole sign-off run at ``2d33c73`` (RTL)
+     - bench of both release runs (RTL)
    * - Farthest-bank overlay read
      - <= 6 cycles
      - 6 cycles for each of the 64 slice and bank pairs
-     - read latency check on the final netlists at ``81e9325``
+     - read latency check on the final netlists
    * - Reset from an unknown state
      - no control output unknown
-     - none unknown, video through unchanged after both resets and after a
-       core reset alone
-     - reset check on the final netlists at ``81e9325``
+     - none unknown; ``vin_ready`` 39 clocks after both resets, 44 after a
+       core reset alone; video through unchanged
+     - reset check on the final netlists
    * - Scan shift
      - 16 chains shift
-     - 16 chains of 4,562 or 4,563 flops flushed from X without error
-     - scan shift check on the final netlists at ``81e9325``
+     - 16 chains of 4,562 or 4,563 flops (73,003 in all) flushed from X
+       without error
+     - scan shift check on the final netlists
    * - SLVT share of cells
      - <= 32% a level
-     - slice 3.2%, top 2.5%
-     - SLVT check on the final netlists at ``81e9325``
+     - slice 3.2%, top 6.5%
+     - SLVT check on the final netlists
    * - Idle standard-cell power against full load
      - <= 15%
-     - 3.02%
-     - power ratio check at ``2d33c73``, netlists of ``e40ec66``
+     - 2.86%
+     - power ratio check on the final netlists
+   * - Power at TT on the workload
+     - no limit
+     - slice 39.16 mW, block 330.75 mW (estimates: the memories' power is
+       estimated, and their timing views are typical only)
+     - the release runs
    * - Static IR drop per rail
      - top 2.0%, slice 1.0%
-     - slice 0.57% on VDD, 0.49% on VSS. Top 1.52% on VDD, 1.19% on VSS, at
-       331.4 mW for the block
-     - slice: the slice's whole run at ``81e9325``. Top: the top's whole run at
-       ``2d33c73``, layouts of ``e40ec66``
+     - slice 0.57% on VDD, 0.49% on VSS. Top 1.52% on VDD (10.6 mV at ``u_slice_4``), 1.19% on VSS
+     - the release runs
    * - Mutants caught by the sign-off benches
      - >= 85% all, >= 70% control
-     - slice 90% all (27 of 30), 100% control (20 of 20), with its own
-       testbench as an extra bench. Top 90% all (27 of 30), 95% control
-       (19 of 20)
-     - slice: the slice's whole run at ``81e9325``. Top: the top's whole run at
-       ``2d33c73``
+     - slice 86.7% all (26 of 30), 90% control (18 of 20) with the top's
+       bench alone, which binds at a release (90% and 100% with its own
+       testbench). Top 90% all (27 of 30), 95% control (19 of 20)
+     - the release runs
    * - Lines and branches covered
      - >= 90%
      - slice 99.4% lines, 99.5% branches. Top 99.5% lines, 98.7% branches
-     - slice: the slice's whole run at ``81e9325``. Top: the top's whole run at
-       ``2d33c73``
-   * - Standard cells at synthesis
-     - 1.5 x plan (66,000 slice, 54,000 top)
-     - slice 28,183, top 50,967
-     - ``make signoff`` at ``7d6a51d`` (frozen RTL)
-   * - Cells and hold buffers, routed
-     - no limit
-     - slice 34,361 (2,979 hold buffers), top 62,942 (3,663)
-     - final stage reports at ``81e9325``
+     - the release runs
+   * - DRC
+     - no violation
+     - none: slice on 46 of its 228 windows; top on 459 of its 2,295 and
+       on the 459 drawn by ``--seed 1``, 233 of them in both, 685 windows
+       (29.8%) in all
+     - the release runs; the top's drc with ``--seed 1``
    * - Die area
      - goals 21,800 and 224,300 um2
      - slice 21,768 um2 (186.624 x 116.64 um), top 224,277 um2
        (447.552 x 501.12 um)
-     - outlines frozen since the RTL freeze
+     - the release runs
+   * - Standard cells at synthesis
+     - 1.5 x plan (66,000 slice, 54,000 top)
+     - slice 28,183, top 50,967
+     - the release runs
 
 
 Open items
 ----------
 
-* Sign-off of the release layouts. No whole sign-off run of the top has been
-  made on the layouts of ``81e9325``, and the timing checks that were run
-  failed on ``rst_n``, which meets logic with no buffer between (sign-off's
-  ``port_buffers`` item). The layouts of the release must mend this, and the
-  top must then pass a whole run, after the slice's again if the slice's
-  layout changes. Every figure
-  above that names an earlier run or layout is to be replaced by those runs.
-* Surviving mutants. In the slice: the inverted write clock of accumulator
-  copy A, the edge stepper's write-back of a retired edge, and the lane's
-  clock-gate enable held at 1 (power only). In the top: slice 0's pass-0
-  write-back flag held at 1, for which no reachable case was found, and two
-  clock gates held open (power only). None of these is proved equal. The
-  top's fourth survivor, ``psel_q`` kept through ``presetn``, is proved to
-  change no output of the APB bridge by the project's own proof, but
-  sign-off still counts it.
-* Hold buffers. The top holds 3,663 of them among 62,942 routed cells, down
-  from 8,465 in the layouts of ``e40ec66``. The tree there had come out about
-  45 ps longer after the scan chains were reordered, which was traced to the
-  top's tree hanging the slices' clock pins one level deeper. The top's
-  registers are balanced against those pins, so they moved with them, and
-  the padding between their branches raised the derates that hold repair
-  paid for. The top's tree now starts from two roots.
-* Drop. The top's 1.52% on VDD against its 2.0% comes from the layouts of
-  ``e40ec66``. The analysis draws each slice's current at the slice's centre
-  column on its M6 pins, and how that current really spreads was not
-  modelled. Power and drop rest on the memories' estimated power, and the
-  top's drop on the assumed bump array.
+* DRC of the top over the whole die. Sign-off's drc draws a fifth of the
+  top's 2,295 windows of 10 um. The release run's draw and ``--seed 1``
+  found nothing on 685 of them, 29.8% (233 lie in both draws;
+  ``runs/drc-windows.txt``). The three other seeds asked for were not run to the end: one seed took 2 hours 40
+  minutes at four jobs beside other runs, and seed 3 was stopped after about
+  50 windows to give the release runs the cores. Its windows are not counted.
+* The top's record in ``runs/signoff.csv`` was written by a run of the
+  checks that give the recorded figures (and its power check again, after
+  the slice's run), not by a whole run with ``--record``. The whole run of
+  the top is the release run, which compared its figures with that record.
+* Surviving mutants. Sign-off still counts them, since its benches bind no
+  probe inside the design. With the top's bench alone the slice keeps 12
+  (accumulator copy A's write clock inverted), 13 (the lane's clock gate
+  enable held at 1), 20 (a bit of a carry store entry read as 0), 32 (the
+  edge stepper writing back a retired edge) and control mutants 104 and 107
+  (the sequencer's end of label); its own testbench catches 20, 104 and
+  107, and no test of the top's bench was written for them. The top keeps
+  16 (``psel_q`` through reset), 21 (slice 0's pass-0 flag held at 1), 25
+  (slice 1's lane clock enable held by ``credits_owed``) and 97 (the blend
+  stage's clock enable held). The project's probes fail on bad inputs of
+  the clock gate kind (12, 13, 25, 97), and its proofs show that 16, 21 and
+  32 change no output (``runs/mutant-survivors.rst``); the probes were not
+  run on the mutants themselves.
+* The top's drop is 1.52% on VDD against its 2.0% (10.6 mV at ``u_slice_4``). The analysis draws each slice's
+  current at the slice's centre column on its M6 pins, and how a slice's
+  current really spreads was not modelled. Power and drop rest on the
+  memories' estimated power, and the top's drop on the assumed bump array
+  (``doc/spec.rst``). The memories' timing views are typical only, so paths
+  through them are estimates.
 * Eight labels that each start 38 segments on one line in the same clocks
-  miss the line bound at any buffer depth (finding C-3 of the *Design
-  review*).
-* ``pclk`` must not be slower than 20 ns (finding C-2).
-* The slice's testbench checks that the scan outputs stay low, which holds
-  for the RTL only, so sign-off runs that bench on the RTL alone.
-* The flow's own drop report gives the slice 2.26% against sign-off's 0.57%.
-  It is not a sign-off figure. With sign-off's powers it reads 0.79%, and the
-  0.22 points left over lie at the memories and were not traced.
-* No test patterns were generated and no fault coverage was measured, and the
-  block has no memory built-in self-test.
+  miss the line bound at any buffer depth (C-3). The lane buffers new
+  segments in 32 flip-flop entries (about 950 um2 a slice), where the plan's
+  way, through the edge list's free entries, would need none.
+* ``pclk`` must not be slower than 20 ns (C-2). At 22 ns and slower, a write
+  cut by the shortest core reset can land behind a PSLVERR; the bridge's
+  testbench shows it with ``+pclk_limit_ns=22``. No view carries this limit.
+* The slice's own testbench requires the scan outputs to stand still while
+  the slice is idle. That holds for the RTL and should for the final
+  netlist, but it has not been run on the final netlist: sign-off's
+  gate-level check runs the top's bench only.
+* The stock flow's final report gives the slice a drop of 2.26% against
+  its 1.0% share, where sign-off's reads 0.57%. That report is not a
+  sign-off figure (``runs/slice-drop-trace.rst``); 0.22 points of the
+  difference, at the memories, were not traced.
+* The top's clock tree: the builder still pads the branches of the smaller
+  clock gates against the compositor's main gate, and the global-route
+  step's design-rule repair adds about 10,000 buffers that were not traced
+  (``runs/clock-tree-roots.rst``).
+* CI: its last run took 1,990 s (33 minutes) at four threads on a machine
+  busy with the release runs, against 1,041 s for the run before. It was not
+  timed on an idle machine with the two new steps (about 40 s between them).
+* No test patterns were generated and no fault coverage was measured, and
+  the block has no memory built-in self-test.

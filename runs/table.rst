@@ -789,3 +789,69 @@ top's own registers at SS.
      - 3,960
      - 31.9
      - 451.7
+
+Sign-off runs of release 1.0
+----------------------------
+
+Whole runs and record runs of the sign-off command on the layouts of
+``6a7f096`` (slice GDS ``1412287e...``, top ``43c38867...``), in one clone
+(``release-1.0.rst``). Slack is the worst of all modes and corners: setup at
+SS, hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Drop VDD
+     - Mutants all / control
+     - DRC windows
+   * - whole, ``--record``, at ``2041ac1``
+     - slice
+     - PASS (28)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 86.7% / 90%
+     - 46 of 228, 0
+   * - 12 checks and power, ``--record``, at ``2041ac1``
+     - top
+     - partial (13)
+     - +18.0
+     - +10.2
+     - 330.75
+     -
+     -
+     -
+   * - whole, ``--release``, at ``932c66e``
+     - slice
+     - PASS (29)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 86.7% / 90%
+     - 46 of 228, 0
+   * - whole, ``--release``, at ``932c66e``
+     - top
+     - PASS (30)
+     - +18.0
+     - +10.2
+     - 330.75
+     - 1.52%
+     - 90% / 95%
+     - 459 of 2,295, 0
+   * - drc alone, ``--seed 1``, at ``2041ac1``
+     - top
+     - partial (1)
+     -
+     -
+     -
+     -
+     -
+     - 459 of 2,295, 0
