@@ -30,11 +30,9 @@ In a clone whose build folder started empty, at ``932c66e``::
   (frozen, antenna, rebuilt, levels, faults), the release bars applied and
   every recorded figure within 2% of ``runs/signoff.csv``.
 - ``gazipur_osd``: **SIGNOFF PASS**, 30 checks passed, 4 not applicable (frozen, antenna, rebuilt, faults).
-- The project's own checks on the final netlists: flat timing, scan shift,
-  reset from X, read latency and SLVT share passed in this run; its idle
-  power ratio check was still running when this note was written. All six,
-  the ratio among them (2.86%), passed in the same clone's ``make signoff``
-  at ``2041ac1``, on the same netlists.
+- The project's own checks on the final netlists all passed in this run:
+  flat timing, scan shift, reset from X, read latency, SLVT share and the
+  idle power ratio (2.86%). The target ended without error.
 
 The clone had been made at ``2041ac1`` and its layouts built there; it was
 brought forward to ``932c66e``, which changes only the record, the README

@@ -138,9 +138,10 @@ the top's drc 4,684 s, beside the seed run below and a CI run.
 
 After the two runs, the same target's own checks on the final netlists:
 flat timing, scan shift, reset from X, read latency and SLVT share passed,
-with the figures of the first run above. The idle power ratio check was
-still running when this record was written; it passed in the first run, at
-``2041ac1``, on the same netlists (2.86%).
+with the figures of the first run above, and so did the idle power ratio,
+2.86% again (3.646 mW against 127.305 mW). ``signoff/pending`` had no rows,
+and the target ended without error. The own checks took about 55 minutes,
+most of it the idle power ratio, beside a drc seed run.
 
 Mutation scores
 ---------------
