@@ -5,17 +5,25 @@ import argparse
 import os
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 THREADS = os.environ.get("THREADS", "6")
 
+# Steps marked True start at once and run beside the steps after them: the
+# unit benches and the top's mutation run read only the RTL and the benches,
+# and write only into folders of their own. The sequence waits for them
+# before its count.
+BESIDE = True
+
 STEPS = [
     ("model", "cd model && python3 -m pytest -q"),
-    ("unit benches", "python3 scripts/unit_benches.py --jobs 4"),
+    ("unit benches", "python3 scripts/unit_benches.py --jobs 4", BESIDE),
     ("sign-off gazipur_osd: lock, design, bench, mutants, coverage",
-     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants,coverage -j {THREADS} --out build/signoff/ci_top"),
+     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants,coverage -j {THREADS} --out build/signoff/ci_top",
+     BESIDE),
     ("sign-off osd_slice: lock, design",
      f"signoff run signoff/osd_slice.toml --only lock,design -j {THREADS} --out build/signoff/ci_slice"),
     ("osd_slice through placement, layout checks, equivalence", f"make ci-flow THREADS={THREADS}"),
@@ -46,24 +54,43 @@ def main():
     chosen = {int(n) for n in args.only.split(",")} if args.only else set(range(1, len(STEPS) + 1))
     logs = ROOT / "build" / "test"
     logs.mkdir(parents=True, exist_ok=True)
-    passed = failed = 0
-    for number, (name, command) in enumerate(STEPS, 1):
-        if number not in chosen:
-            continue
-        log = logs / f"step{number}.log"
-        started = time.time()
-        with open(log, "w") as out:
-            code = subprocess.run(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode
-        seconds = time.time() - started
+    counts = {"passed": 0, "failed": 0}
+    begun = time.time()
+
+    def report(number, name, code, seconds, log):
         verdict = "PASS" if code == 0 else "FAIL"
         print(f"{verdict} {number:2d} {name} ({seconds:.0f} s)", flush=True)
         if code != 0:
             tail = log.read_text(errors="replace").splitlines()[-15:]
             print("\n".join("     " + line for line in tail), flush=True)
-        passed += code == 0
-        failed += code != 0
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+        counts["passed" if code == 0 else "failed"] += 1
+
+    beside = []
+    for number, step in enumerate(STEPS, 1):
+        name, command = step[0], step[1]
+        if number not in chosen:
+            continue
+        log = logs / f"step{number}.log"
+        started = time.time()
+        out = open(log, "w")
+        process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT)
+        if len(step) > 2 and step[2]:
+            print(f"START {number:2d} {name} (beside the steps after it)", flush=True)
+            ended = {}
+            waiter = threading.Thread(target=lambda p=process, e=ended: e.setdefault("at", (p.wait(), time.time())))
+            waiter.start()
+            beside.append((number, name, waiter, ended, out, started, log))
+            continue
+        code = process.wait()
+        out.close()
+        report(number, name, code, time.time() - started, log)
+    for number, name, waiter, ended, out, started, log in beside:
+        waiter.join()
+        out.close()
+        code, at = ended["at"]
+        report(number, name, code, at - started, log)
+    print(f"{counts['passed']} passed, {counts['failed']} failed ({time.time() - begun:.0f} s)")
+    return 0 if counts["failed"] == 0 else 1
 
 
 if __name__ == "__main__":
