@@ -40,7 +40,7 @@ STEPS = [
      f"make check-restitch THREADS={THREADS} && python3 tests/fixtures/gds_dates_test.py"),
     ("proof that a surviving mutant of the APB bridge changes no output, with a control told apart",
      "python3 tests/formal/prove_bridge.py --work build/formal"),
-    ("probes of idle clock gates and register file clocks, with six bad inputs caught",
+    ("probes of idle clock gates, register file clocks and label timing, with eight bad inputs caught",
      "make -f tb/probes.mk probes-bad PROBES_WORK=build/probes"),
     ("proof that two surviving mutants of the lane change no output, with two controls told apart",
      "python3 tests/formal/prove_lane.py --work build/formal_lane"),

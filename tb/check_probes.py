@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the testbenches' clock gate and register file probes on good and bad RTL.
+"""Runs the testbenches' clock gate, register file and label probes on good and bad RTL.
 
 Each case runs one bench run in the project's simulator, on rtl/ or on a copy
 of it with one of the patches in tb/bad applied. The good cases must end in
@@ -11,6 +11,7 @@ import argparse
 import json
 import re
 import sys
+import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -25,7 +26,12 @@ BENCHES = {"osd_tb": TOP_BENCH, "osd_slice_tb": SLICE_BENCH}
 
 GATES = "gated clock edges"
 FILES = "register file clock or mask faults"
-PROBES = re.compile(r"^probes: (\d+) clock gates, (\d+) register files")
+LABELS = "lane label timing faults"
+PROBES = re.compile(r"^probes: (\d+) clock gates, (\d+) register files(?:, (\d+) lane sequencers)?")
+
+# the label probe stands in every slice of the top, not in the slice's own bench
+SEQUENCERS = {"osd_tb": 8, "osd_slice_tb": None}
+GAP = re.compile(r"^label probe: smallest gap .*: (\d+) clocks")
 
 # the sign-off runs of the top's testbench, as the design's description lists them
 TOP_RUNS = json.loads((ROOT / "designs" / "gazipur_osd.json").read_text())["bench"]["plusargs"]
@@ -42,6 +48,8 @@ CASES.update({
     "top_accum_write_clock": ("accum_write_clock", "osd_tb", ["+test=idle"], FILES),
     "slice_accum_write_clock": ("accum_write_clock", "osd_slice_tb", ["+seed=1"], FILES),
     "top_edge_list_mask": ("edge_list_mask", "osd_tb", ["+test=idle"], FILES),
+    "top_intake_bind_busy": ("intake_bind_busy", "osd_tb", ["+test=resets"], LABELS),
+    "top_intake_release_busy": ("intake_release_busy", "osd_tb", ["+test=labels18"], LABELS),
 })
 
 
@@ -57,6 +65,7 @@ def main():
     for name in args.cases:
         patch, top, plusargs, failure = CASES[name]
         work = Path(args.work) / name
+        started = time.monotonic()
         try:
             patch_file = ROOT / "tb" / "bad" / f"{patch}.patch" if patch else None
             files = simulation.design_files(patch=patch_file, work=work)
@@ -66,8 +75,13 @@ def main():
             verdicts = [line for line in lines if line.startswith("BENCH ")]
             verdict = verdicts[-1].split()[1] if verdicts else "none"
             counts = [PROBES.match(line) for line in lines if PROBES.match(line)]
-            bound = bool(counts) and all(int(count) > 0 for count in counts[-1].groups())
-            probes = f"{counts[-1].group(1)} gates and {counts[-1].group(2)} files probed" if counts else "no probe count"
+            gates, files, sequencers = counts[-1].groups() if counts else ("0", "0", None)
+            sequencers = int(sequencers) if sequencers else None
+            bound = int(gates) > 0 and int(files) > 0 and sequencers == SEQUENCERS[top]
+            probes = f"{gates} gates and {files} files probed" if counts else "no probe count"
+            if sequencers:
+                gaps = [GAP.match(line) for line in lines if GAP.match(line)]
+                probes += f", {sequencers} sequencers" + (f" (least gap {gaps[-1].group(1)})" if gaps else "")
             if failure is None:
                 ok = bound and verdict == "PASS" and len(verdicts) == 1
                 seen = f"{verdict}, {probes}"
@@ -80,7 +94,9 @@ def main():
             seen = str(error)
         failed += not ok
         wanted = "PASS" if failure is None else f"FAIL with '{failure}'"
-        print(f"check_probes: {name}: {seen}; {wanted} expected: {'ok' if ok else 'WRONG'}", flush=True)
+        seconds = time.monotonic() - started
+        print(f"check_probes: {name}: {seen}; {wanted} expected: {'ok' if ok else 'WRONG'} ({seconds:.0f} s)",
+              flush=True)
     print("check_probes PASS" if not failed else f"check_probes FAIL: {failed} case(s)")
     return 1 if failed else 0
 

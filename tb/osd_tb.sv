@@ -240,10 +240,19 @@ module osd_tb
     int total;
     if (u_score.expected.size() != 0)
       complain($sformatf("%0d video beats never left vout", u_score.expected.size()));
-    $display("probes: %0d clock gates, %0d register files", gate_probes, file_probes);
+    $display("probes: %0d clock gates, %0d register files, %0d lane sequencers", gate_probes, file_probes,
+             label_probes);
     if (file_clock_faults != 0)
       complain($sformatf("%0d register file clock or mask faults, the first: %s", file_clock_faults,
                          first_file_fault));
+    if (label_probes != 0 && label_gap_least != '1)
+      $display("label probe: smallest gap from label_end to a later beat of the same lane: %0d clocks",
+               label_gap_least);
+    if (label_faults != 0) begin
+      complain($sformatf("%0d lane label timing faults, the first: %s", label_faults, first_label_fault));
+      foreach (label_fault_kinds[kind])
+        $display("label probe: %0d x %s", label_fault_kinds[kind], kind);
+    end
     total = errors + u_score.errors + u_apb.errors + u_cases.errors;
     $display("summary: test %s, %0d video beats in, %0d out, %0d box pixels (%0d with glyph), %0d APB accesses",
              test_name, u_score.beats_in, u_score.beats_out, u_score.box_pixels, u_score.glyph_pixels,

@@ -150,8 +150,8 @@ package osd_tb_pkg;
   endfunction
 
   // Filled by the probes that the project's probe check binds into every clock
-  // gate cell and register file. Sign-off binds none, because its benches may
-  // not reach inside the design, so these counts stay at 0 there.
+  // gate cell, register file and slice. Sign-off binds none, because its
+  // benches may not reach inside the design, so these counts stay at 0 there.
   bit          gates_watched;
   int unsigned gate_probes;
   int unsigned gate_edges;
@@ -159,5 +159,10 @@ package osd_tb_pkg;
   int unsigned file_probes;
   int unsigned file_clock_faults;
   string       first_file_fault;
+  int unsigned label_probes;
+  int unsigned label_faults;
+  string       first_label_fault;
+  int unsigned label_fault_kinds[string];
+  int unsigned label_gap_least = '1;
 
 endpackage
