@@ -16,7 +16,8 @@ TOP_NETLIST := $(BUILD)/gazipur_osd/$(NETLIST_STAGE).v
 SLICE_NETLIST := $(BUILD)/osd_slice/$(NETLIST_STAGE).v
 
 .PHONY: checks check-reset check-reset-netlist check-read-latency check-read-latency-netlist \
-  check-slvt check-scan-shift power-activity check-power-ratio checks-bad
+  check-slvt check-scan-shift check-slice-bench check-slice-bench-netlist power-activity check-power-ratio \
+  checks-bad slice-bench-bad
 
 checks: check-reset check-read-latency check-slvt
 
@@ -46,6 +47,19 @@ check-scan-shift:
 	  --simulator '$(SIMULATE_NETLIST)' --netlist $(TOP_NETLIST) --slice-netlist $(SLICE_NETLIST) \
 	  --work $(CHECKS)/scan_shift_$(NETLIST_STAGE)
 
+# The slice's own testbench, with its clock gate and register file probes
+SLICE_BENCH_SEEDS ?= 1 2
+SLICE_BENCH_FLAGS := --probes $(foreach seed,$(SLICE_BENCH_SEEDS),--seed $(seed))
+
+check-slice-bench:
+	python3 scripts/check_slice_bench.py --simulator '$(SIMULATE)' $(SLICE_BENCH_FLAGS) \
+	  --work $(CHECKS)/slice_bench
+
+check-slice-bench-netlist:
+	$(PENDING) --key slice_bench_netlist -- python3 scripts/check_slice_bench.py \
+	  --simulator '$(SIMULATE_NETLIST)' --netlist $(SLICE_NETLIST) $(SLICE_BENCH_FLAGS) \
+	  --work $(CHECKS)/slice_bench_$(NETLIST_STAGE)
+
 # SLVT cells of each level
 check-slvt:
 	$(PENDING) --key slvt_share -- python3 scripts/check_slvt.py \
@@ -72,7 +86,7 @@ check-power-ratio:
 	  --shell '$(POWER_SHELL)' --work $(POWER)
 
 # Each check must fail on its bad input. These runs leave signoff/pending alone.
-checks-bad:
+checks-bad: slice-bench-bad
 	python3 scripts/check_reset.py --simulator '$(SIMULATE)' --patch $(CASES)/reset_regs_gate_shut.patch \
 	  --work $(CHECKS)/bad_reset_gate; test $$? -eq 1
 	python3 scripts/check_reset.py --simulator '$(SIMULATE)' --patch $(CASES)/reset_box_enable_unreset.patch \
@@ -90,3 +104,21 @@ checks-bad:
 	grep -q '^slvt_share  osd_slice has 60.0% SLVT' $(CHECKS)/pending_sample
 	test $$(grep -c ':' $(CASES)/pending_sample.txt) -eq $$(grep -c '^gazipur_osd:' $(CHECKS)/pending_sample)
 	@echo "checks-bad: every bad input was caught"
+
+# scan_out[0] of the slice netlist on a flop that toggles on clk, once reset
+# and once left at X. The bench's own comparison cannot see an X move, so the
+# second copy must fail on the scan watch while the bench itself passes.
+SLICE_BENCH_BAD := $(CHECKS)/slice_bench_bad
+
+slice-bench-bad:
+	mkdir -p $(SLICE_BENCH_BAD)/toggle $(SLICE_BENCH_BAD)/unknown
+	python3 tests/fixtures/toggle_scan_out.py $(SLICE_NETLIST) $(SLICE_BENCH_BAD)/toggle/osd_slice.v
+	python3 scripts/check_slice_bench.py --simulator '$(SIMULATE_NETLIST)' --netlist $(SLICE_BENCH_BAD)/toggle/osd_slice.v \
+	  --work $(SLICE_BENCH_BAD)/toggle > $(SLICE_BENCH_BAD)/toggle/check.log; test $$? -eq 1
+	grep -q 'BENCH FAIL .*scan_out moved from .* while the slice was idle' $(SLICE_BENCH_BAD)/toggle/check.log
+	python3 tests/fixtures/toggle_scan_out.py --no-reset $(SLICE_NETLIST) $(SLICE_BENCH_BAD)/unknown/osd_slice.v
+	python3 scripts/check_slice_bench.py --simulator '$(SIMULATE_NETLIST)' --netlist $(SLICE_BENCH_BAD)/unknown/osd_slice.v \
+	  --work $(SLICE_BENCH_BAD)/unknown > $(SLICE_BENCH_BAD)/unknown/check.log; test $$? -eq 1
+	grep -q 'BENCH PASS$$' $(SLICE_BENCH_BAD)/unknown/check.log
+	grep -q 'scan_out unknown in [1-9][0-9]* clocks of the idle window' $(SLICE_BENCH_BAD)/unknown/check.log
+	@echo "slice-bench-bad: both netlist copies were caught"
