@@ -18,7 +18,7 @@ PROBES = ROOT / "tb" / "checks" / "osd_slice_tb_probes.sv"
 
 BENCH_LINE = re.compile(r"^(BENCH |label |probes: |reads |scan watch: |.*: \d+ words, \d+ overflow pulses$)")
 IDLE_WINDOW = re.compile(r"^scan watch: idle window (\d+) clocks, scan_out (\S+) at its start, unknown in (\d+) clocks")
-# The bench's window is 500 clocks; the watch may see one fewer or more.
+# The bench watches 500 clocks, of which the watch may miss one.
 IDLE_CLOCKS = 490
 
 
