@@ -639,6 +639,7 @@ signoff:
 	signoff run signoff/gazipur_osd.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift \
-	  check-reset-netlist check-read-latency-netlist check-slvt power-activity check-power-ratio || status=1; \
+	  check-reset-netlist check-read-latency-netlist check-slice-bench-netlist check-slvt power-activity \
+	  check-power-ratio || status=1; \
 	echo "signoff/pending:"; if [ -s signoff/pending ]; then cat signoff/pending; else echo "  no rows"; fi; \
 	exit $$status
