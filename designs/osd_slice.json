@@ -45,7 +45,8 @@
       "+test=backpressure",
       "+test=backpressure +seed=2",
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=short_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -216,7 +216,7 @@ def main():
         for number, (case, result) in enumerate(summary):
             print(f"{number:2d} {case.name:13s} box {case.box:2d} beats {len(case.segments):4d} "
                   f"maxN {result.max_live:3d} bound {result.bound:6d} dropped "
-                  f"{len(result.dropped)} carries {result.double_carries}")
+                  f"{len(result.dropped)} carries {result.double_carries} lone {len(result.lone_carries)}")
         print("\n".join(table))
 
 

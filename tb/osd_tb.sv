@@ -27,7 +27,9 @@ module osd_tb
   localparam int RELABEL_B = 35;
   localparam int OUT_OF_ORDER = 36;
   localparam int RESTART_CUT = 37;
-  localparam int LABELS_USED = 38;
+  localparam int SHORT_EDGES = 38;
+  localparam int SHORT_HOLES = 39;
+  localparam int LABELS_USED = 40;
 
   localparam int CYCLE_SLACK = 12;
   localparam int POLL_LIMIT = 40000;
@@ -809,6 +811,8 @@ module osd_tb
       expected_box[RELABEL_B] = 3;
       expected_box[OUT_OF_ORDER] = 2;
       expected_box[RESTART_CUT] = 5;
+      expected_box[SHORT_EDGES] = 12;
+      expected_box[SHORT_HOLES] = 13;
       if (u_cases.label_count < LABELS_USED) begin
         complain($sformatf("case files hold %0d labels, %0d needed", u_cases.label_count, LABELS_USED));
         return;
@@ -1633,6 +1637,56 @@ module osd_tb
     endtask
 
     // ------------------------------------------------------------------
+    // short_edges: short edges over every carry entry
+
+    // Sends labels[k] to boxes[k] through its TDEST, one beat of each label in
+    // turn. The first beats go first, so lane k renders labels[k].
+    task send_retargeted(input int labels[$], input int boxes[$]);
+      int longest;
+      logic [71:0] word;
+      longest = 0;
+      foreach (labels[k])
+        if (u_cases.beat_count(labels[k]) > longest)
+          longest = u_cases.beat_count(labels[k]);
+      for (int index = 0; index < longest; index++)
+        foreach (labels[k])
+          if (index < u_cases.beat_count(labels[k])) begin
+            word = u_cases.beat(labels[k], index);
+            word[68:64] = 5'(boxes[k]);
+            void'(u_seg.push(word));
+            if (index == 0)
+              u_score.set_known(boxes[k], 0);
+          end
+    endtask
+
+    // Each label is rendered alone on lane 0 and held to its bound, and then
+    // by every lane in two rounds, while the other lanes render the other one.
+    task test_short_edges();
+      int boxes[$];
+      int labels[$];
+      watchdog_us = 300.0;
+      start_up();
+
+      run_batch('{LABEL_EMPTY}, 0);
+      run_batch('{SHORT_EDGES}, 1);
+      run_batch('{SHORT_HOLES}, 1);
+      check_boxes('{12, 13}, 2);
+
+      boxes = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int round = 0; round < 2; round++) begin
+        labels.delete();
+        foreach (boxes[k])
+          labels.push_back(((k + round) % 2 == 0) ? SHORT_EDGES : SHORT_HOLES);
+        send_retargeted(labels, boxes);
+        wait_lanes_idle();
+        expect_error('0);
+        foreach (boxes[k])
+          take_image_to(labels[k], boxes[k]);
+        check_boxes(boxes, 4);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // idle: labels static, boxes enabled, nothing moving
 
     task test_idle();
@@ -1697,6 +1751,7 @@ module osd_tb
       "backpressure": test.test_backpressure();
       "workload": test.test_workload();
       "idle": test.test_idle();
+      "short_edges": test.test_short_edges();
       default: complain($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk);

@@ -208,6 +208,48 @@ def restart_case():
     return Case("restart_cut", 5, full.segments[:keep], flags=FLAG_NO_LAST, last=False)
 
 
+def _tick(entry, late):
+    """Bar over one or two lines whose right edge lies in the last pixel of word entry - 1.
+
+    The right edge breaks after its first subscanline, so the lower piece
+    starts on an odd subscanline. The bar starts on 4L, or on 4L+2 when late
+    is set, and ends on 4L+6.
+    """
+    right = 4 * entry - 1 + ((37 * entry) % 63 + 1) / 64 + 1 / 256
+    line = 1 + (5 * entry) % 26
+    top = line + 0.5 * late
+    return [(right - 1.75, top), (right - 1.75, line + 1.75), (right, line + 1.75),
+            (right, top + 0.25), (right, top)]
+
+
+def _pieces_in_order(contours):
+    # upper piece ahead of the lower one, then all by start line
+    segments = []
+    for contour in contours:
+        segments += sorted(glyphs.segments_of([contour]), key=lambda segment: segment.y0)
+    return _sorted(segments)
+
+
+def short_edge_cases():
+    """Short bars over every carry entry, wound +1 in short_edges and cut as holes in short_holes.
+
+    A bar's right edge carries a negative share in short_edges and a positive
+    one in short_holes. Each label has more than 380 edges and at most 28
+    live on a line, so edges retire and their entries are reused all along.
+    """
+    bars = [_tick(entry, entry % 2) for entry in range(1, 128)]
+    # last columns: right edges in pixels 510 and 511
+    for left, right, line in ((509.3, 510.8, 3), (510.2, 511.55, 9), (510.6, 511.98, 15),
+                              (511.1, 511.9, 21)):
+        bars.append([(left, line), (left, line + 1.75), (right, line + 1.75),
+                     (right, line + 0.25), (right, line)])
+    edges = Case("short_edges", 12, _pieces_in_order(bars), bars)
+
+    holes = [_tick(entry, 1 - entry % 2)[::-1] for entry in range(1, 128)]
+    panel = [_rect(0.6, 0.25, 511.6, 27.9)] + holes
+    return [edges, Case("short_holes", 13, _pieces_in_order(panel), panel)]
+
+
 def all_cases():
     cases = text_cases()
     cases.append(Case("empty", 0, [EMPTY]))
@@ -220,4 +262,5 @@ def all_cases():
     cases += relabel_cases()
     cases.append(out_of_order_case())
     cases.append(restart_case())
+    cases += short_edge_cases()
     return cases

@@ -81,6 +81,7 @@ class LaneResult:
     dropped_per_line: list = field(default_factory=list)
     dropped: list = field(default_factory=list)     # indices of dropped segments
     double_carries: int = 0
+    lone_carries: set = field(default_factory=set)  # (engine, sign, entry), see below
 
     @property
     def bound(self):
@@ -129,6 +130,7 @@ def render(segments, box):
                 for pixel, amount in crossing(edge.x_at(subscanline), edge.weight):
                     sums[pixel] = (sums[pixel] + amount) & MASK16
             result.double_carries += count_double_carries(edge, line)
+        result.lone_carries |= find_lone_carries(active, line)
 
         levels = resolve(sums)
         result.levels.append(levels)
@@ -156,3 +158,40 @@ def count_double_carries(edge, line):
             count += 1
     return count
 
+
+def carry_of(edge, subscanline):
+    """Carry entry and share of one crossing, or None when it carries nothing."""
+    if not edge.y0 <= subscanline <= edge.y1:
+        return None
+    x = edge.x_at(subscanline)
+    pixel = x >> FRACTION_BITS
+    fraction = (x >> 8) & 63
+    if 0 <= pixel < WIDTH - 1 and pixel % 4 == 3 and fraction:
+        return (pixel + 1) // 4, edge.weight * fraction
+    return None
+
+
+def find_lone_carries(active, line):
+    """(engine, sign, entry) for each add of one engine alone to a carry entry that holds a share.
+
+    Both passes read the live edges in list order, engine A taking 4L+2j and
+    B 4L+2j+1 in pass j. The sign is that of the share held before the add.
+    When both engines hit one entry in a clock, their shares go in as one.
+    """
+    held = {}
+    found = set()
+    for step in range(2):
+        for edge in active:
+            carries = [(engine, carry_of(edge, 4 * line + 2 * step + number))
+                       for number, engine in enumerate("AB")]
+            carries = [(engine, carry) for engine, carry in carries if carry is not None]
+            if len(carries) == 2 and carries[0][1][0] == carries[1][1][0]:
+                entry = carries[0][1][0]
+                held[entry] = held.get(entry, 0) + carries[0][1][1] + carries[1][1][1]
+                continue
+            for engine, (entry, share) in carries:
+                before = held.get(entry, 0)
+                if before:
+                    found.add((engine, 1 if before > 0 else -1, entry))
+                held[entry] = before + share
+    return found

@@ -4,7 +4,7 @@ import sys
 
 import pytest
 
-from osd_model import lane
+from osd_model import cases, lane
 from osd_model.segment import decode, box_lines
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -56,3 +56,26 @@ def test_files_decode_to_the_images(fresh):
         assert result.words == images[start:start + 32 * height]
         assert result.bound == bound
         assert [n >> 8 for n in lines[first_line:first_line + height]] == result.live
+
+
+def check_short_edges(labels):
+    for case, sign in zip(labels, (-1, 1)):
+        result = lane.render(case.segments, case.box)
+        assert len(case.segments) > 128 and result.max_live <= 32 and not result.dropped
+        for engine in "AB":
+            reached = {entry for found, held, entry in result.lone_carries
+                       if found == engine and held == sign}
+            assert reached == set(range(1, 128)), (case.name, engine)
+
+
+def test_short_edges_reach_every_carry_entry():
+    check_short_edges(cases.short_edge_cases())
+
+
+def test_short_edges_check_catches_pieces_out_of_order():
+    # lower pieces sent first: engine B then adds to empty entries
+    labels = cases.short_edge_cases()
+    for case in labels:
+        case.segments = sorted(reversed(case.segments), key=lambda segment: segment.start_line)
+    with pytest.raises(AssertionError):
+        check_short_edges(labels)

@@ -156,6 +156,34 @@ def test_double_carry():
     assert lane.count_double_carries(edge, 1) == 0
 
 
+def check_lone_carries(find):
+    # x = 7.5: pixel 7 carries 32 into entry 2, here with winding -1
+    upper = lane.Edge(px(7.5), 0, 4, 4, -1, 0)
+    lower = lane.Edge(px(7.5), 0, 5, 6, -1, 1)
+    # B alone on 4L+1 behind the upper piece, A alone on 4L+2
+    assert find([upper, lower], 1) == {("B", -1, 2), ("A", -1, 2)}
+    # the other order: B adds first, to an empty entry
+    assert find([lower, upper], 1) == {("A", -1, 2)}
+    # both engines of one edge in one clock are added before the entry
+    whole = lane.Edge(px(7.5), 0, 4, 7, 1, 0)
+    assert find([whole], 1) == set()
+    assert find([whole, lane.Edge(px(7.5), 0, 5, 5, -1, 1)], 1) == {("B", 1, 2)}
+    # pixel 6 shares within its word
+    assert find([lane.Edge(px(6.5), 0, 4, 4, 1, 0), lane.Edge(px(6.5), 0, 5, 6, 1, 1)], 1) == set()
+
+
+def test_lone_carries():
+    check_lone_carries(lane.find_lone_carries)
+
+
+def test_lone_carry_check_catches_wrong_engine(monkeypatch):
+    # engines swapped: A on the odd subscanlines
+    original = lane.carry_of
+    monkeypatch.setattr(lane, "carry_of", lambda edge, subscanline: original(edge, subscanline ^ 1))
+    with pytest.raises(AssertionError):
+        check_lone_carries(lane.find_lone_carries)
+
+
 def check_packing(pack):
     levels = [(3 * i) % 16 for i in range(512)]
     words = pack(levels)
