@@ -40,11 +40,31 @@ leaves different is read before it is written again. Run on this machine
 Both survivors change no output of the lane; the controls, which do, are
 told apart.
 
+Survivors of the slice with the top's bench alone (slice 20, 104, 107)
+----------------------------------------------------------------------
+
+At release the slice's check with the top's bench alone also left 20 (bit 8
+of carry entry 122 read as 0 by engine B) and control mutants 104 and 107
+(the sequencer's ``last_arrived`` and ``label_box``). The slice's own
+testbench, which sign-off runs as an extra bench, caught all three.
+
+- 20 is now caught by the top's bench. The run ``short_edges`` sends labels
+  of short bars over every carry entry, each split after its first
+  subscanline so that each engine adds alone to an entry holding a share
+  (``short-edges-run.rst``). With it the slice scores 90.0% all and 90.0%
+  control with the top's bench alone, and 90.0% and 100% with its own
+  testbench as well.
+- 104 and 107 act only on beat timings that the top's intake never sends to
+  a lane: a beat while the lane clears, or between a label's last beat and 9
+  clocks after its end. ``label-gap-probe.rst`` gives the argument from the
+  RTL, and a label probe in every slice of the top checks it in each run of
+  the probe check, with two bad inputs of the intake that it catches. No
+  test of the top's bench can catch them, and sign-off still counts them.
+
 Not done
 --------
 
 - ``psel_q`` (top 16): its earlier proof stands (``tests/formal/prove_bridge.py``).
-- The mutation scores were not measured again after these changes, at either
-  level, with the bench alone or with the extra bench. The last figures are
-  those of ``runs/signoff.csv``.
-- Neither the probe check nor the lane proof runs in CI or in ``make signoff``.
+- The probes were not run on the mutants themselves, only on bad inputs of
+  their kind.
+- The argument for 104 and 107 is not a formal proof.
