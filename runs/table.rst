@@ -855,3 +855,67 @@ SS, hold at FF.
      -
      -
      - 459 of 2,295, 0
+
+Sign-off runs after release 1.0
+-------------------------------
+
+The same layouts, after the bench and check changes since the release
+(``signoff-after-1.0.rst``), in the release's clone. Columns as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Power (mW)
+     - Drop VDD
+     - Mutants all / control
+     - DRC windows
+   * - drc alone, ``--seed 2``, from ``932c66e``
+     - top
+     - partial (1)
+     -
+     -
+     -
+     -
+     -
+     - 459 of 2,295, 0
+   * - drc alone, ``--seed 3``, from ``932c66e``
+     - top
+     - partial (1)
+     -
+     -
+     -
+     -
+     -
+     - 459 of 2,295, 0
+   * - whole, ``--record``, at ``610de81``
+     - slice
+     - PASS (28)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 90% / 100% (90% / 90% by the top's bench alone)
+     - 46 of 228, 0
+   * - whole, ``--record``, at ``610de81``
+     - top
+     - PASS (29)
+     - +18.0
+     - +10.2
+     - 330.75
+     - 1.52%
+     - 90% / 95%
+     - 459 of 2,295, 0
+   * - drc alone, ``--seed 4``, at ``610de81``
+     - top
+     - partial (1)
+     -
+     -
+     -
+     -
+     -
+     - 459 of 2,295, 0
