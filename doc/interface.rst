@@ -19,7 +19,7 @@ Port               Dir  Width  Clock       Meaning
 =================  ===  =====  ==========  ================================================
 ``clk``            in   1                  core clock, 888.8 ps (1.125 GHz) at the fastest
 ``rst_n``          in   1      async       core reset, active low
-``pclk``           in   1                  APB clock, 10 ns, and never slower than 20 ns
+``pclk``           in   1                  APB clock, 10 ns or slower, no upper limit
 ``presetn``        in   1      async       APB reset, active low
 ``vin_valid``      in   1      core_clk    a video beat is offered
 ``vin_ready``      out  1      core_clk    the block takes the beat
@@ -196,16 +196,27 @@ is the register value in the cycle where PREADY = 1 on a read, and 0 at every
 other time. PREADY is 1 only in the last cycle of an access phase, and
 PSLVERR only together with PREADY.
 
-While the core is in reset, as seen through the core-reset synchronizer, an
-access completes after two wait states with PSLVERR = 1, read data 0 and no
-effect. That also holds for two or three ``pclk`` cycles after the core has
-left reset. While ``presetn`` is asserted, PREADY stays 0 and no access
-completes. The bridge leaves reset on the second rising edge of ``pclk``
-after ``presetn`` rises and first samples the port on the third, so an access
-whose setup phase is in the first cycle after the release completes normally
-but takes one cycle more than usual. One that starts right after the core
-reset ends completes with PSLVERR until the synchronizer shows the release,
-and normally after that. No access takes effect twice.
+While the bridge sees the core reset, an access completes after two wait
+states with PSLVERR = 1, read data 0 and no effect, and so does an access that
+saw it at any ``pclk`` edge from its setup phase on. The core holds the reset
+level for the bridge up until the bridge's copy of it has come back, so the
+bridge sees every core reset, however short, at any ``pclk`` period. An access
+already passed to the core when the reset begins ends with PSLVERR at most
+four ``pclk`` cycles after the reset begins, unless it completed before it.
+Accesses also end with PSLVERR for up to three ``pclk`` cycles after the core
+has left reset. For any ``pclk`` period from 10 ns up, with no upper limit,
+and at any phase against ``clk``, an access that overlaps a core reset (from
+its setup phase to its PREADY) either completes before the reset with OKAY and
+its effect, or ends with PSLVERR and has no effect on the register file. No
+access hangs, and no write lands behind a PSLVERR. The core leaves reset
+without ``pclk``: a stopped ``pclk``, or ``presetn`` held low, never holds the
+video path or the lanes in reset; only the register file then takes no
+request until the bridge has seen the reset. While ``presetn`` is asserted,
+PREADY stays 0 and no access completes. The bridge leaves reset on the second
+rising edge of ``pclk`` after ``presetn`` rises and first samples the port on
+the third, so an access whose setup phase is in the first cycle after the
+release completes normally but takes one cycle more than usual. No access
+takes effect twice.
 
 ``apb_paddr[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes,
 with PSLVERR = 0. Unused bits read 0 and ignore writes. Every register resets
@@ -478,7 +489,7 @@ stray beats after a core reset                      every box is closed, so beat
 a label cut by a core reset                         its box keeps the lines written so far, firmware sends it again
 an error event and a W1C of that bit in one clock   the bit stays set
 a LANE_CYCLES read in the clock it is updated       returns the value before the update
-APB access during the core reset                    completes with PSLVERR = 1, read data 0, no effect
+APB access that overlaps a core reset               completes before it, or with PSLVERR = 1, read data 0, no effect
 APB access during ``presetn``                       does not complete, PREADY stays 0
 box register write in mid-frame                     takes effect at the next ``vin_sof`` beat to enter the pipeline
 box register write in the clock the ``vin_sof``     the active set takes the value before the write, the write shows

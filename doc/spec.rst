@@ -194,16 +194,38 @@ near its unit. Every clock gate is open while the internal reset is asserted,
 so that gated registers see reset edges.
 
 ``presetn`` resets the APB domain through a ``pclk`` reset synchronizer in the
-same way, without a stretch. The core reset level reaches the APB domain
-through a plain two-flop ``pclk`` synchronizer that has no reset of its own, so
-it shows the true core state in the first ``pclk`` cycle after ``presetn`` is
-released. The stretch lasts at least 41 core clocks (36.4 ns), more than three ``pclk`` periods,
-so this synchronizer never misses a core reset. The bridge's state, PREADY and
-PSLVERR depend only on that synchronized level and on ``pclk`` registers.
-The ``pclk`` period must not exceed 20 ns. From 22 ns on, the synchronizer can
-show the shortest core reset two ``pclk`` edges late, after the core has left
-it and taken the bridge's next write, which then lands although its access ends
-with PSLVERR (unit testbench of the bridge, run at 10, 15, 20, 22 and 30 ns).
+same way, without a stretch. The core reset reaches the APB domain as a level
+that the core holds up until the APB domain has seen it. A flag in the core
+domain rises with the core reset, a two-flop ``pclk`` synchronizer brings it
+to the bridge, and a two-flop ``clk`` synchronizer brings that copy back. The
+flag falls once the core reset has ended and the copy of its rise has come
+back. It rises only while the copy reads low, so that a copy still high from
+the last reset is never taken for the answer to a new one; a core reset that
+comes while the copy is high is kept until the copy has fallen, and then
+raises the flag. The core never waits for ``pclk``. Only the register file
+does: while the flag is up or a reset is kept it takes no request from the
+bridge, and after that, as after its own reset, none before it has seen the
+request low. The bridge ends with PSLVERR every access in which it saw the
+level, at any ``pclk`` edge from the setup phase on, even if the level has
+fallen by the time the access phase comes.
+
+So for any ``pclk`` period from 10 ns up, with no upper limit, at any phase
+against ``clk``, an APB access that overlaps a core reset, from its setup
+phase to its PREADY, either completes before the reset with OKAY and its
+effect, or ends with PSLVERR and has no effect on the register file. No access
+hangs, and no write lands behind a PSLVERR. While ``pclk`` runs, such an
+access ends at most four ``pclk`` cycles after the core reset begins. An
+access whose setup phase begins up to three ``pclk`` cycles after the core
+reset ends may also end with PSLVERR, and then has no effect either. The
+``pclk`` synchronizer of the level is cleared by the APB reset, so that the
+flag and its copy are known after ``presetn`` even in a simulation from X.
+While ``presetn`` is asserted the copy reads low and a flag that rises waits
+for the release. With ``pclk`` stopped the flag stays up and the register
+file takes no request; the bridge sees the reset at the second ``pclk`` edge
+after the clock runs again. A stopped ``pclk``, or ``presetn`` held low, never
+holds the video path or the lanes in reset. The bridge's unit testbench shows
+all of this at ``pclk`` periods of 10, 15, 20, 22, 30, 50, 100 and 1,000 ns
+(``+test=limits``), and fails on release 1.0's RTL at each of them.
 
 The top-level ports stop transfers from the third ``clk`` edge after ``rst_n``
 falls (``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). A beat
@@ -228,12 +250,13 @@ Video                      ``vin_ready`` = 0, ``vout_valid`` = 0,      runs on
                            the frame in flight is cut, video then
                            passes unchanged until boxes are enabled
 APB                        access ends with PSLVERR = 1, no effect     PREADY = 0, no access completes
-After release              the core takes a request only once it       the bridge loads a new access only
-                           has seen the request low                    once it sees the acknowledge low
+After release              the core takes a request only once the      the bridge loads a new access only
+                           bridge has seen the reset and the request   once it sees the acknowledge low
+                           has been seen low
 =========================  =========================================  ===================================
 
-For two or three ``pclk`` cycles after the core leaves reset, accesses still
-end with PSLVERR, until the synchronizer shows the new level. An access that
+For up to three ``pclk`` cycles after the core leaves reset, accesses still
+end with PSLVERR, until the bridge's copy of the reset level has fallen. An access that
 the core has taken before ``presetn`` falls is completed in the core but never
 acknowledged on APB.
 
