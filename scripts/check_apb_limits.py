@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+"""The APB bridge's limits of use, on the RTL, on release 1.0's RTL and on bad copies.
+
+Runs the bridge's unit testbench (tb/unit/osd_apb_tb.sv) with +test=limits at
+each pclk period of PERIODS: core resets of the shortest length cut into every
+phase of reads and writes and at random phases, two resets close together,
+rst_n and presetn in either order and either held, and pclk stopped during a
+core reset. It builds the bench in Verilator on
+
+- the RTL (rtl/top), which must pass at every period;
+- release 1.0's bridge, register file and reset control (rtl/base/top), which
+  must fail at every period: the fault that the handshake on the core reset
+  mends acts at each of them;
+- copies of the RTL with one patch of BAD applied, each of which must fail at
+  one period or more, so that each part of the mend is seen to be needed.
+
+Every run's failures are counted by kind, and the table is printed. Exit 0
+only if every expectation holds; a build that fails, a run that ends without
+a verdict or times out, counts as a failed expectation.
+
+  python3 scripts/check_apb_limits.py --work build/apb_limits [--jobs 8]
+"""
+
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+from collections import Counter
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+PERIODS = [10, 15, 20, 22, 30, 50, 100, 1000]
+UNITS = ["osd_apb_bridge.sv", "osd_regs.sv", "osd_reset_ctrl.sv"]
+BAD = {
+    "bridge_no_cut": "an access whose setup phase saw the core reset is served once the reset has gone",
+    "regs_no_hold": "the register file takes requests before the bridge has seen the core reset",
+    "reset_flag_no_pend": "the reset level rises while the last copy still reads high",
+    "reset_seen_cleared": "the copy back into the core domain is cleared by the core reset",
+}
+ASSERT = re.compile(r"Assertion failed in osd_apb_tb\.fail: \d+: (.*)$")
+
+
+def sources(units):
+    package = ["rtl/pkg/osd_pkg.sv"]
+    library = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/lib").glob("*.sv"))
+    return package + library + units + ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/unit/osd_apb_tb.sv"]
+
+
+def kind(message):
+    """A failure's words without its times, values and addresses."""
+    text = re.sub(r" cut [0-9.]+ ns after the edge \(.*?\), \d+ resets.*?: ", " cut: ", message)
+    text = re.sub(r"[0-9a-f]{8}", "H", text)
+    return re.sub(r"\d+(\.\d+)?", "N", text)
+
+
+def build(name, units, defines, work):
+    folder = work / name
+    folder.mkdir(parents=True, exist_ok=True)
+    command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-fatal",
+               *defines, "--top-module", "osd_apb_tb", "-Mdir", str(folder / "obj"), "-o", "sim",
+               *sources(units)]
+    with open(folder / "build.log", "w") as log:
+        code = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
+    return folder / "obj" / "sim" if code == 0 else None
+
+
+def run(sim, folder, period):
+    log = folder / f"pclk_{period}.log"
+    try:
+        with open(log, "w") as out:
+            code = subprocess.run([str(sim), "+test=limits", f"+pclk_ns={period}", "+watchdog_ns=1000000000",
+                                   "+verilator+error+limit+100000"], cwd=ROOT, stdout=out,
+                                  stderr=subprocess.STDOUT, timeout=600).returncode
+    except subprocess.TimeoutExpired:
+        return "timeout", Counter()
+    lines = log.read_text(errors="replace").splitlines()
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    kinds = Counter(kind(m.group(1)) for line in lines if (m := ASSERT.search(line)))
+    if not verdicts:
+        return "no verdict", kinds
+    if verdicts[-1] == "BENCH PASS" and code == 0 and not kinds:
+        return "pass", kinds
+    if verdicts[-1].startswith("BENCH FAIL"):
+        return "fail", kinds
+    return "no verdict", kinds
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", default="build/apb_limits")
+    parser.add_argument("--jobs", type=int, default=8)
+    args = parser.parse_args()
+    work = (ROOT / args.work).resolve()
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    started = time.time()
+
+    variants = {"rtl": ([f"rtl/top/{u}" for u in UNITS], []),
+                "release_1.0": ([f"rtl/base/top/{u}" for u in UNITS], ["-DOSD_RELEASE_1_0"])}
+    for patch in BAD:
+        copy = work / patch / "rtl"
+        (copy / "top").mkdir(parents=True)
+        for unit in UNITS:
+            shutil.copy(ROOT / "rtl/top" / unit, copy / "top" / unit)
+        done = subprocess.run(["patch", "-s", "-p2", "-d", str(copy), "-i", str(ROOT / "tb/bad" / f"{patch}.patch")],
+                              capture_output=True, text=True)
+        if done.returncode != 0:
+            print(f"FAIL {patch}: the patch does not apply: {done.stdout}{done.stderr}".strip())
+            return 1
+        variants[patch] = ([str(copy / "top" / u) for u in UNITS], [])
+
+    with ThreadPoolExecutor(args.jobs) as pool:
+        sims = dict(zip(variants, pool.map(lambda item: build(item[0], item[1][0], item[1][1], work),
+                                           variants.items())))
+        jobs = {(name, period): pool.submit(run, sims[name], work / name, period)
+                for name in variants if sims[name] for period in PERIODS}
+        results = {key: job.result() for key, job in jobs.items()}
+
+    good = True
+    print(f"{'variant':20s} " + " ".join(f"{p:>6d}" for p in PERIODS) + "   (pclk ns; failures, or pass)")
+    for name in variants:
+        if not sims[name]:
+            print(f"{name:20s} build failed, see {work / name / 'build.log'}")
+            good = False
+            continue
+        cells = []
+        for period in PERIODS:
+            verdict, kinds = results[(name, period)]
+            cells.append("pass" if verdict == "pass" else (str(sum(kinds.values())) if verdict == "fail" else verdict))
+        print(f"{name:20s} " + " ".join(f"{c:>6s}" for c in cells))
+        verdicts = [results[(name, p)][0] for p in PERIODS]
+        if any(v in ("timeout", "no verdict") for v in verdicts):
+            good = False
+            print(f"  FAIL: a run of {name} ended without a verdict")
+        if name == "rtl" and any(v != "pass" for v in verdicts):
+            good = False
+            print("  FAIL: the RTL must pass at every period")
+        if name == "release_1.0" and any(v != "fail" for v in verdicts):
+            good = False
+            print("  FAIL: release 1.0's RTL must fail at every period")
+        if name in BAD and "fail" not in verdicts:
+            good = False
+            print(f"  FAIL: {name} ({BAD[name]}) was not caught")
+        if name != "rtl":
+            total = Counter()
+            for period in PERIODS:
+                total.update(results[(name, period)][1])
+            for words, count in total.most_common(6):
+                print(f"  {count:4d}  {words}")
+    print(f"apb limits: {'PASS' if good else 'FAIL'} ({time.time() - started:.0f} s)")
+    return 0 if good else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
