@@ -202,7 +202,8 @@ saw it at any ``pclk`` edge from its setup phase on. The core holds the reset
 level for the bridge up until the bridge's copy of it has come back, so the
 bridge sees every core reset, however short, at any ``pclk`` period. An access
 already passed to the core when the reset begins ends with PSLVERR at most
-four ``pclk`` cycles after the reset begins, unless it completed before it.
+four ``pclk`` cycles after the reset begins (six if it begins less than three
+cycles after an earlier core reset ended), unless it completed before it.
 Accesses also end with PSLVERR for up to three ``pclk`` cycles after the core
 has left reset. For any ``pclk`` period from 10 ns up, with no upper limit,
 and at any phase against ``clk``, an access that overlaps a core reset (from

@@ -214,7 +214,10 @@ against ``clk``, an APB access that overlaps a core reset, from its setup
 phase to its PREADY, either completes before the reset with OKAY and its
 effect, or ends with PSLVERR and has no effect on the register file. No access
 hangs, and no write lands behind a PSLVERR. While ``pclk`` runs, such an
-access ends at most four ``pclk`` cycles after the core reset begins. An
+access ends at most four ``pclk`` cycles after the core reset begins, or its
+setup phase if later, and six if the reset begins less than three cycles
+after an earlier one ended, since the copy of the earlier one must fall
+first. An
 access whose setup phase begins up to three ``pclk`` cycles after the core
 reset ends may also end with PSLVERR, and then has no effect either. The
 ``pclk`` synchronizer of the level is cleared by the APB reset, so that the

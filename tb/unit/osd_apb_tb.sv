@@ -962,6 +962,19 @@ module osd_apb_tb;
       if (!slverr && !overlap && rdata !== {2'b0, old_value} && rdata !== 32'h0)
         fail($sformatf("%s: ended with OKAY and %h", where, rdata));
     end
+    // With pclk running, an access that a core reset cuts ends within four
+    // pclk cycles of the reset's start, or of its setup phase if later; six
+    // if the reset began less than three cycles after an earlier one ended,
+    // whose copy must first fall. PREADY is seen half a period after its edge.
+    if (done && slverr && overlap) begin
+      real bound;
+      bound = (first > 0 && reset_begin[first] <= reset_end[first - 1] + 3.0 * period + 4.0 * CLK_PERIOD)
+              ? 6.0 : 4.0;
+      if (ready_time - 0.5 * period > (setup_time > reset_begin[first] ? setup_time : reset_begin[first])
+                                      + bound * period + 3.0 * CLK_PERIOD)
+        fail($sformatf("%s: PSLVERR came %0.1f ns after the core reset began", where,
+                       ready_time - reset_begin[first]));
+    end
     last_seen = seen_in[resets_reached];
     watch_on = 0;
     if (failures == failures_before) begin
