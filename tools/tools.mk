@@ -44,3 +44,7 @@ ROUTER_OVERFLOW_PATTERN := GRT-9010\] (.*)$$
 
 # ECO of a routed database with the router's own repair of routed timing
 ECO_SCRIPT := tools/eco.tcl
+
+# Functional ECO of the routed top: a netlist edit of the flow's, placed and
+# routed by the router's own ECO commands
+FUNCTIONAL_ECO_SCRIPT := tools/functional_eco.tcl
