@@ -15,10 +15,14 @@ LIBRARY_RTL := $(sort $(wildcard rtl/lib/*.sv))
 SLICE_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/osd_slice.sv
 
+# Release 1.0's top, the start of the release 1.1 ECO: the same list, with the
+# 1.0 copies in rtl/base of the units that 1.1 changed
+TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(if $(wildcard rtl/base/$(file:rtl/%=%)),rtl/base/$(file:rtl/%=%),$(file)))
+
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice \
-  cts-top grt-top route-top eco-top final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad check-restitch
+  cts-top grt-top route-top eco-top final-top-base base-top synth-top-1.1 eco-release final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad check-restitch
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -35,7 +39,7 @@ stage = @set -e; \
 flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk PROJECT_DIR=$(CURDIR) \
   LEVEL_BUILD=$(CURDIR)/$(BUILD)/$(1) WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
-  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' \
+  NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) DONT_USE_CELLS='$(DONT_USE)' $(if $(4),FLOW_VARIANT=$(4)) \
   $(foreach step,$(3),do-$(step)) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
   || { tail -30 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 
@@ -197,38 +201,40 @@ equiv-final-slice: final-slice
 # gazipur_osd ----------------------------------------------------------------
 
 TOP := $(BUILD)/gazipur_osd
-TOP_RESULTS := $(call RESULTS,gazipur_osd)
+TOP_BASE_RESULTS := $(call RESULTS,gazipur_osd)
 TOP_FLOW := flow/kit.mk flow/gazipur_osd/config.mk tools/tools.mk
 SLICE_VIEWS := $(SLICE_VIEW)/osd_slice.lef $(SLICE_VIEW)/osd_slice_slow.lib $(SLICE_VIEW)/osd_slice_fast.lib
 
+# The stock flow builds release 1.0's top from its RTL (TOP_BASE_RTL); the
+# release 1.1 ECO below starts from its final database.
 synth-top:
 	@mkdir -p $(TOP)/synth $(TOP)/logs
-	$(call stage,top-synth,$(TOP_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
+	$(call stage,top-synth,$(TOP_BASE_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
 	  $(TOP)/synth/gazipur_osd.v, \
-	  $(call synthesize,gazipur_osd,$(TOP_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth,osd_slice) \
+	  $(call synthesize,gazipur_osd,$(TOP_BASE_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth,osd_slice) \
 	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }; \
 	  $(call synthesis_summary,$(TOP)/synth))
 
 place-top: synth-top abstract-slice
-	@mkdir -p $(TOP_RESULTS) $(TOP)/logs
+	@mkdir -p $(TOP_BASE_RESULTS) $(TOP)/logs
 	python3 flow/gazipur_osd/floorplan.py --slice-lef $(SLICE_VIEW)/osd_slice.lef \
 	  --cells $(TOP)/synth/cells.txt --out $(TOP)/floorplan
 	$(call stage,top-floorplan,$(BUILD)/stamps/top-synth $(BUILD)/stamps/slice-abstract $(TOP)/floorplan \
 	  $(TOP_FLOW) constraints/gazipur_osd.sdc $(addprefix flow/gazipur_osd/,floorplan.py floorplan.tcl \
 	  slices.tcl regions.tcl pdn.tcl pins.tcl) flow/scan_swap.tcl flow/dont_use.tcl flow/export.tcl, \
-	  $(TOP_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def, \
-	  cp $(TOP)/synth/gazipur_osd.v $(TOP_RESULTS)/1_2_yosys.v; \
-	  cp constraints/gazipur_osd.sdc $(TOP_RESULTS)/1_2_yosys.sdc; \
+	  $(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP)/floorplan.def, \
+	  cp $(TOP)/synth/gazipur_osd.v $(TOP_BASE_RESULTS)/1_2_yosys.v; \
+	  cp constraints/gazipur_osd.sdc $(TOP_BASE_RESULTS)/1_2_yosys.sdc; \
 	  $(call flow,gazipur_osd,floorplan,$(FLOORPLAN_STEPS)); \
-	  $(call export_def,$(TOP_RESULTS)/2_floorplan.odb,$(TOP)/floorplan.def))
+	  $(call export_def,$(TOP_BASE_RESULTS)/2_floorplan.odb,$(TOP)/floorplan.def))
 	$(call stage,top-place,$(BUILD)/stamps/top-floorplan flow/scan_stitch.tcl \
 	  flow/gazipur_osd/after_global_place.tcl flow/gazipur_osd/lockup.tcl, \
-	  $(TOP_RESULTS)/3_place.odb $(TOP)/placed.def, \
+	  $(TOP_BASE_RESULTS)/3_place.odb $(TOP)/placed.def, \
 	  $(call flow,gazipur_osd,place,$(PLACE_STEPS)); \
-	  $(call export_def,$(TOP_RESULTS)/3_place.odb,$(TOP)/placed.def,$(TOP)/placed.v))
+	  $(call export_def,$(TOP_BASE_RESULTS)/3_place.odb,$(TOP)/placed.def,$(TOP)/placed.v))
 	$(call stage,top-report,$(BUILD)/stamps/top-place flow/report_timing.tcl, \
 	  $(TOP)/reports/placed/summary.txt, \
-	  mkdir -p $(TOP)/reports; $(call report,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(TOP)/reports/placed,$(SLICE_VIEW)/osd_slice_slow.lib))
+	  mkdir -p $(TOP)/reports; $(call report,gazipur_osd,$(TOP_BASE_RESULTS)/3_place.odb,$(TOP)/reports/placed,$(SLICE_VIEW)/osd_slice_slow.lib))
 	@cat $(TOP)/reports/placed/summary.txt
 
 # Clock tree balanced to the slices' insertion delay, port budgets, repair
@@ -236,63 +242,118 @@ TOP_LOGS := $(TOP)/orfs/logs/asap7/gazipur_osd/base
 cts-top: place-top
 	$(call stage,top-cts,$(BUILD)/stamps/top-place flow/gazipur_osd/clock_tree.tcl \
 	  flow/gazipur_osd/after_tree.tcl flow/scan_restitch.tcl flow/port_buffers.tcl, \
-	  $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc, \
+	  $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc, \
 	  $(call flow,gazipur_osd,cts,$(CTS_STEPS)))
 	$(call stage,top-cts-report,$(BUILD)/stamps/top-cts flow/report_stage.tcl, \
 	  $(TOP)/reports/cts/summary.txt, \
-	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/4_cts.odb,$(TOP)/reports/cts,placement,,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	  $(call stage_report,gazipur_osd,$(TOP_BASE_RESULTS)/4_cts.odb,$(TOP)/reports/cts,placement,,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/cts/summary.txt
 
 # Global route with repair, judged before the detailed route
 grt-top: cts-top
 	$(call stage,top-grt,$(BUILD)/stamps/top-cts $(TOP_FLOW) flow/gazipur_osd/global_route.tcl, \
-	  $(TOP_RESULTS)/5_1_grt.odb, \
+	  $(TOP_BASE_RESULTS)/5_1_grt.odb, \
 	  $(call flow,gazipur_osd,grt,5_1_grt))
 	$(call stage,top-grt-report,$(BUILD)/stamps/top-grt flow/report_stage.tcl, \
 	  $(TOP)/reports/grt/summary.txt, \
-	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_1_grt.odb,$(TOP)/reports/grt,global_routing,$(TOP_LOGS)/5_1_grt.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	  $(call stage_report,gazipur_osd,$(TOP_BASE_RESULTS)/5_1_grt.odb,$(TOP)/reports/grt,global_routing,$(TOP_LOGS)/5_1_grt.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/grt/summary.txt
 
 # Detailed route to M7, antennas, filler cells; the routed database is kept
 # apart as the ECO's start
 route-top: grt-top
 	$(call stage,top-route,$(BUILD)/stamps/top-grt, \
-	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.odb, \
+	  $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_BASE_RESULTS)/5_route_routed.odb, \
 	  $(call flow,gazipur_osd,route,$(filter-out 5_1_grt,$(ROUTE_STEPS))); \
-	  cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb)
+	  cp $(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route_routed.odb)
 	$(call stage,top-route-report,$(BUILD)/stamps/top-route flow/report_stage.tcl, \
 	  $(TOP)/reports/route/summary.txt, \
-	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_route.odb,$(TOP)/reports/route,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	  $(call stage_report,gazipur_osd,$(TOP_BASE_RESULTS)/5_route.odb,$(TOP)/reports/route,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/route/summary.txt
 
 # ECO on the routed database: repair on extracted wires at SS and FF, the
 # touched nets routed again, fillers laid anew; it writes 5_route.odb
 eco-top: route-top
 	$(call stage,top-eco,$(BUILD)/stamps/top-route $(ECO_SCRIPT), \
-	  $(TOP_RESULTS)/5_route.odb, \
+	  $(TOP_BASE_RESULTS)/5_route.odb, \
 	  ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
-	  ECO_INPUT=$(TOP_RESULTS)/5_route_routed.odb ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb \
+	  ECO_INPUT=$(TOP_BASE_RESULTS)/5_route_routed.odb ECO_OUTPUT=$(TOP_BASE_RESULTS)/5_route.odb \
 	  ECO_SDC=constraints/gazipur_osd.sdc ECO_RC=$(KIT_DIR)/setRC.tcl ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit $(ECO_SCRIPT) > $(TOP)/logs/eco.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/eco.log; exit 1; })
 	$(call stage,top-eco-report,$(BUILD)/stamps/top-eco flow/report_stage.tcl, \
 	  $(TOP)/reports/eco/summary.txt, \
-	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/5_route.odb,$(TOP)/reports/eco,extracted,$(TOP)/logs/eco.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
+	  $(call stage_report,gazipur_osd,$(TOP_BASE_RESULTS)/5_route.odb,$(TOP)/reports/eco,extracted,$(TOP)/logs/eco.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk))
 	@cat $(TOP)/reports/eco/summary.txt
 
 # Final database, DEF, netlist, and the GDS with the slices' layout merged in
-final-top: eco-top final-slice
+final-top-base: eco-top final-slice
 	$(call stage,top-final,$(BUILD)/stamps/top-eco $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl flow/gds_dates.py, \
-	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds, \
-	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)) && python3 flow/gds_dates.py $(TOP_RESULTS)/6_final.gds)
+	  $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def $(TOP_BASE_RESULTS)/6_final.gds, \
+	  $(call flow,gazipur_osd,final,$(FINAL_STEPS)) && python3 flow/gds_dates.py $(TOP_BASE_RESULTS)/6_final.gds)
 	$(call stage,top-final-report,$(BUILD)/stamps/top-final flow/report_stage.tcl flow/picture.tcl, \
-	  $(TOP)/reports/final/summary.txt $(TOP)/routed.png, \
-	  $(call stage_report,gazipur_osd,$(TOP_RESULTS)/6_final.odb,$(TOP)/reports/final,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk); \
+	  $(TOP)/reports/final/summary.txt $(TOP)/routed_1_0.png, \
+	  $(call stage_report,gazipur_osd,$(TOP_BASE_RESULTS)/6_final.odb,$(TOP)/reports/final,extracted,$(TOP_LOGS)/5_1_grt.log $(TOP_LOGS)/5_2_route.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk); \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEW)/osd_slice.lef" \
+	    PICTURE_DEF=$(TOP_BASE_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(TOP))/routed_1_0.png \
+	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
+	@cat $(TOP)/reports/final/summary.txt
+
+# Release 1.1: a functional ECO on release 1.0's routed top -----------------
+
+# The base build must be release 1.0's layout, byte for byte: its GDS, DEF
+# and netlist against the digests of release 1.0's hand-off.
+TOP_RELEASE := release_1_1
+TOP_RESULTS := $(BUILD)/gazipur_osd/orfs/results/asap7/gazipur_osd/$(TOP_RELEASE)
+TOP_RELEASE_LOGS := $(TOP)/orfs/logs/asap7/gazipur_osd/$(TOP_RELEASE)
+RELEASE_BASE := flow/gazipur_osd/release_1_0.sha256
+TOP_ECO := $(TOP)/eco_1_1
+
+base-top: final-top-base
+	@cd $(TOP_BASE_RESULTS) && sha256sum --quiet -c $(CURDIR)/$(RELEASE_BASE) \
+	  || { echo "base-top: the base is not release 1.0's layout"; exit 1; }
+	@echo "base-top: GDS, DEF and netlist equal release 1.0's ($(RELEASE_BASE))"
+
+# Synthesis of the release 1.1 RTL, the netlist that sign-off's equivalence
+# check compares with the ECO's result
+synth-top-1.1:
+	@mkdir -p $(TOP)/synth_1_1
+	$(call stage,top-synth-1.1,$(TOP_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
+	  $(TOP)/synth_1_1/gazipur_osd.v, \
+	  $(call synthesize,gazipur_osd,$(TOP_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth_1_1,osd_slice) \
+	  || { tail -20 $(TOP)/synth_1_1/synth.log; exit 1; }; \
+	  $(call synthesis_summary,$(TOP)/synth_1_1))
+
+# The netlist change of flow/gazipur_osd/eco_1_1.tcl on the final database of
+# release 1.0, placed and routed by the router's own ECO, then the final steps
+# of the stock flow on it. Every other cell keeps its place.
+eco-release: base-top synth-top-1.1
+	@mkdir -p $(TOP_RESULTS) $(TOP_RELEASE_LOGS) $(TOP_ECO)
+	$(call stage,top-eco-1.1,$(BUILD)/stamps/top-final $(RELEASE_BASE) flow/gazipur_osd/eco_1_1.tcl $(FUNCTIONAL_ECO_SCRIPT) \
+	  constraints/gazipur_osd.sdc, \
+	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/changes.txt, \
+	  cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route.sdc; \
+	  ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
+	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
+	  ECO_INPUT=$(TOP_BASE_RESULTS)/6_final.odb ECO_EDIT=flow/gazipur_osd/eco_1_1.tcl \
+	  ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb ECO_REPORT=$(TOP_ECO)/changes.txt \
+	  ECO_SDC=constraints/gazipur_osd.sdc ECO_RC=$(KIT_DIR)/setRC.tcl ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
+	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit $(FUNCTIONAL_ECO_SCRIPT) > $(TOP_ECO)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_ECO)/eco.log; exit 1; })
+
+# Final database, DEF, netlist and merged GDS of release 1.1
+final-top: eco-release final-slice
+	$(call stage,top-final-1.1,$(BUILD)/stamps/top-eco-1.1 $(BUILD)/stamps/slice-final flow/gazipur_osd/final.tcl flow/gds_dates.py, \
+	  $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds, \
+	  $(call flow,gazipur_osd,final_1_1,$(FINAL_STEPS),$(TOP_RELEASE)) && python3 flow/gds_dates.py $(TOP_RESULTS)/6_final.gds)
+	$(call stage,top-final-1.1-report,$(BUILD)/stamps/top-final-1.1 flow/report_stage.tcl flow/picture.tcl, \
+	  $(TOP_ECO)/reports/final/summary.txt $(TOP)/routed.png, \
+	  mkdir -p $(TOP_ECO)/reports; $(call stage_report,gazipur_osd,$(TOP_RESULTS)/6_final.odb,$(TOP_ECO)/reports/final,extracted,$(TOP_ECO)/eco.log,$(SLICE_VIEW)/osd_slice_slow.lib,$(SLICE_VIEW)/osd_slice_fast.lib,u_slice_*/clk); \
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS) $(SLICE_VIEW)/osd_slice.lef" \
 	    PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(TOP))/routed.png \
 	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
-	@cat $(TOP)/reports/final/summary.txt
+	@cat $(TOP_ECO)/reports/final/summary.txt
 
 # Final netlists and DEFs of both levels where the project's checks look for
 # them (NETLIST_STAGE=final in scripts/checks.mk)
@@ -482,7 +543,7 @@ power-sources: place-top
 	python3 scripts/bump_sources.py --def $(TOP)/floorplan.def --out signoff/gazipur_osd.power.toml
 
 check-top: place-top
-	@$(call check,gazipur_osd,$(TOP_RESULTS)/3_place.odb,$(SLICE_VIEW)/osd_slice_slow.lib)
+	@$(call check,gazipur_osd,$(TOP_BASE_RESULTS)/3_place.odb,$(SLICE_VIEW)/osd_slice_slow.lib)
 
 # Flat timing of both levels' final netlists with their extracted parasitics,
 # each slice instance with its own copy of the slice's SPEF. Four sessions
@@ -529,7 +590,7 @@ flat-timing-bad:
 CLOCK_BUILD ?= $(BUILD)
 CLOCK_OUT ?= $(BUILD)/clock_report
 CLOCK_SLICE_RESULTS ?= $(CLOCK_BUILD)/osd_slice/orfs/results/asap7/osd_slice/base
-CLOCK_TOP_RESULTS ?= $(CLOCK_BUILD)/gazipur_osd/orfs/results/asap7/gazipur_osd/base
+CLOCK_TOP_RESULTS ?= $(CLOCK_BUILD)/gazipur_osd/orfs/results/asap7/gazipur_osd/$(TOP_RELEASE)
 CLOCK_SLICE_VIEW ?= $(CLOCK_BUILD)/osd_slice/abstract
 CLOCK_COMPARE ?=
 clock_report = python3 scripts/clock_report.py --tool $(PNR_TOOL) \
