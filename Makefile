@@ -15,14 +15,16 @@ LIBRARY_RTL := $(sort $(wildcard rtl/lib/*.sv))
 SLICE_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(PACKAGE) $(LIBRARY_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/osd_slice.sv
 
-# Release 1.0's top, the start of the release 1.1 ECO: the same list, with the
-# 1.0 copies in rtl/base of the units that 1.1 changed
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(if $(wildcard rtl/base/$(file:rtl/%=%)),rtl/base/$(file:rtl/%=%),$(file)))
+# Release 1.1, an ECO on the frozen release 1.0: its RTL and test changes are
+# patches in eco/release-1.1, applied to a copy of rtl/ and tb/
+ECO_PATCHES := $(sort $(wildcard eco/release-1.1/*.patch))
+ECO_SOURCES := $(BUILD)/eco_1_1/src
+TOP_ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(TOP_RTL))
 
 .NOTPARALLEL:
 .PHONY: test doc-pictures synth-slice synth-top place-slice abstract-slice place-top check-slice check-top \
   check-floorplan pictures equiv-slice ci-flow cts-slice route-slice final-slice equiv-final-slice \
-  cts-top grt-top route-top eco-top final-top-base base-top synth-top-1.1 eco-release final-top final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad check-restitch
+  cts-top grt-top route-top eco-top final-top-base base-top eco-sources synth-top-1.1 eco-release final-top equiv-top equiv-top-control final-views signoff power-sources abstract-top handoff flat-timing flat-timing-bad check-restitch
 
 # A stage runs only if the contents of its inputs differ from those of its
 # last good run, or an output is missing. $(call stage,name,inputs,outputs,commands)
@@ -205,13 +207,13 @@ TOP_BASE_RESULTS := $(call RESULTS,gazipur_osd)
 TOP_FLOW := flow/kit.mk flow/gazipur_osd/config.mk tools/tools.mk
 SLICE_VIEWS := $(SLICE_VIEW)/osd_slice.lef $(SLICE_VIEW)/osd_slice_slow.lib $(SLICE_VIEW)/osd_slice_fast.lib
 
-# The stock flow builds release 1.0's top from its RTL (TOP_BASE_RTL); the
-# release 1.1 ECO below starts from its final database.
+# The stock flow builds the frozen release 1.0 top; the release 1.1 ECO below
+# starts from its final database.
 synth-top:
 	@mkdir -p $(TOP)/synth $(TOP)/logs
-	$(call stage,top-synth,$(TOP_BASE_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
+	$(call stage,top-synth,$(TOP_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
 	  $(TOP)/synth/gazipur_osd.v, \
-	  $(call synthesize,gazipur_osd,$(TOP_BASE_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth,osd_slice) \
+	  $(call synthesize,gazipur_osd,$(TOP_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth,osd_slice) \
 	  || { tail -20 $(TOP)/synth/synth.log; exit 1; }; \
 	  $(call synthesis_summary,$(TOP)/synth))
 
@@ -315,28 +317,37 @@ base-top: final-top-base
 	  || { echo "base-top: the base is not release 1.0's layout"; exit 1; }
 	@echo "base-top: GDS, DEF and netlist equal release 1.0's ($(RELEASE_BASE))"
 
+# The patched copy of the sources. It is made anew each time; the stages
+# below judge it by content.
+eco-sources:
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCES) -i $(CURDIR)/$$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@echo "eco-sources: $(notdir $(ECO_PATCHES)) applied to a copy in $(ECO_SOURCES)"
+
 # Synthesis of the release 1.1 RTL, the netlist that sign-off's equivalence
 # check compares with the ECO's result
-synth-top-1.1:
+synth-top-1.1: eco-sources
 	@mkdir -p $(TOP)/synth_1_1
-	$(call stage,top-synth-1.1,$(TOP_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
+	$(call stage,top-synth-1.1,$(TOP_ECO_RTL) constraints/gazipur_osd.sdc tools/synth.tcl $(TOP_FLOW), \
 	  $(TOP)/synth_1_1/gazipur_osd.v, \
-	  $(call synthesize,gazipur_osd,$(TOP_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth_1_1,osd_slice) \
+	  $(call synthesize,gazipur_osd,$(TOP_ECO_RTL),constraints/gazipur_osd.sdc,$(TOP)/synth_1_1,osd_slice) \
 	  || { tail -20 $(TOP)/synth_1_1/synth.log; exit 1; }; \
 	  $(call synthesis_summary,$(TOP)/synth_1_1))
 
-# The netlist change of flow/gazipur_osd/eco_1_1.tcl on the final database of
+# The netlist change of eco/release-1.1/eco.tcl on the final database of
 # release 1.0, placed and routed by the router's own ECO, then the final steps
 # of the stock flow on it. Every other cell keeps its place.
 eco-release: base-top synth-top-1.1
 	@mkdir -p $(TOP_RESULTS) $(TOP_RELEASE_LOGS) $(TOP_ECO)
-	$(call stage,top-eco-1.1,$(BUILD)/stamps/top-final $(RELEASE_BASE) flow/gazipur_osd/eco_1_1.tcl $(FUNCTIONAL_ECO_SCRIPT) \
+	$(call stage,top-eco-1.1,$(BUILD)/stamps/top-final $(RELEASE_BASE) eco/release-1.1/eco.tcl $(FUNCTIONAL_ECO_SCRIPT) \
 	  constraints/gazipur_osd.sdc, \
 	  $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_ECO)/changes.txt, \
 	  cp $(TOP_BASE_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route.sdc; \
 	  ECO_THREADS=$(THREADS) ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
 	  ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
-	  ECO_INPUT=$(TOP_BASE_RESULTS)/6_final.odb ECO_EDIT=flow/gazipur_osd/eco_1_1.tcl \
+	  ECO_INPUT=$(TOP_BASE_RESULTS)/6_final.odb ECO_EDIT=eco/release-1.1/eco.tcl \
 	  ECO_OUTPUT=$(TOP_RESULTS)/5_route.odb ECO_REPORT=$(TOP_ECO)/changes.txt \
 	  ECO_SDC=constraints/gazipur_osd.sdc ECO_RC=$(KIT_DIR)/setRC.tcl ECO_RCX=$(KIT_DIR)/rcx_patterns.rules \
 	  ECO_DONT_USE="$(DONT_USE)" $(PNR_TOOL) -exit $(FUNCTIONAL_ECO_SCRIPT) > $(TOP_ECO)/eco.log 2>&1 \
@@ -354,6 +365,27 @@ final-top: eco-release final-slice
 	    PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(abspath $(TOP))/routed.png \
 	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
 	@cat $(TOP_ECO)/reports/final/summary.txt
+
+# Equivalence of the release 1.1 top's final netlist and its RTL, the slices
+# as boxes. As a control, release 1.0's final netlist must fail against the
+# same RTL, at the changed registers.
+.PHONY: equiv-top equiv-top-control
+TOP_REFERENCE := $(TOP_ECO)/equiv_reference/reference.v
+top_reference = mkdir -p $(dir $(TOP_REFERENCE)); \
+  $(call reference,gazipur_osd,$(TOP_ECO_RTL),$(TOP_REFERENCE),osd_slice) > $(TOP_ECO)/reference.log 2>&1 \
+  || { tail $(TOP_ECO)/reference.log; exit 1; }
+equiv-top: final-top eco-sources
+	$(call stage,top-equiv-1.1,$(BUILD)/stamps/top-final-1.1 $(TOP_ECO_RTL) tools/equiv.py, \
+	  $(TOP_ECO)/equiv/report.json, \
+	  $(top_reference); \
+	  $(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv,clk pclk))
+
+equiv-top-control: final-top eco-sources
+	@$(top_reference)
+	@$(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_BASE_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv_control,clk pclk) \
+	  > $(TOP_ECO)/equiv_control.log 2>&1; status=$$?; tail -3 $(TOP_ECO)/equiv_control.log; \
+	  if test $$status -eq 0; then echo "equiv-top-control: release 1.0's netlist passed against the 1.1 RTL"; exit 1; fi; \
+	  echo "equiv-top-control: release 1.0's netlist fails against the 1.1 RTL, as it must"
 
 # Final netlists and DEFs of both levels where the project's checks look for
 # them (NETLIST_STAGE=final in scripts/checks.mk)

@@ -1,24 +1,27 @@
 #!/usr/bin/env python3
-"""The APB bridge's limits of use, on the RTL, on release 1.0's RTL and on bad copies.
+"""The APB bridge's limits of use, on release 1.1's RTL, on release 1.0's and on bad copies.
 
-Runs the bridge's unit testbench (tb/unit/osd_apb_tb.sv) with +test=limits at
-each pclk period of PERIODS: core resets of the shortest length cut into every
-phase of reads and writes and at random phases, two resets close together,
-rst_n and presetn in either order and either held, and pclk stopped during a
-core reset. It builds the bench in Verilator on
+Runs the bridge's unit testbench of release 1.1 (tb/unit/osd_apb_tb.sv in the
+patched copy that make eco-sources writes) with +test=limits at each pclk
+period of PERIODS: core resets of the shortest length cut into every phase of
+reads and writes and at random phases, two resets close together, an access
+straight behind each cut one, rst_n and presetn in either order and either
+held, and pclk stopped during a core reset. It builds the bench in Verilator
+on
 
-- the RTL (rtl/top), which must pass at every period;
-- release 1.0's bridge, register file and reset control (rtl/base/top), which
-  must fail at every period: the fault that the handshake on the core reset
-  mends acts at each of them;
-- copies of the RTL with one patch of BAD applied, each of which must fail at
-  one period or more, so that each part of the mend is seen to be needed.
+- release 1.1's bridge, register file and reset control (the patched copy),
+  which must pass at every period;
+- release 1.0's (rtl/top), which must fail at every period: the fault that
+  the handshake on the core reset mends acts at each of them;
+- copies of release 1.1's with one patch of eco/release-1.1/bad applied, each
+  of which must fail at one period or more, so that each part of the mend is
+  seen to be needed.
 
 Every run's failures are counted by kind, and the table is printed. Exit 0
 only if every expectation holds; a build that fails, a run that ends without
 a verdict or times out, counts as a failed expectation.
 
-  python3 scripts/check_apb_limits.py --work build/apb_limits [--jobs 8]
+  python3 scripts/check_apb_limits.py --sources build/eco_1_1/src --work build/apb_limits [--jobs 8]
 """
 
 import argparse
@@ -43,10 +46,10 @@ BAD = {
 ASSERT = re.compile(r"Assertion failed in osd_apb_tb\.fail: \d+: (.*)$")
 
 
-def sources(units):
+def sources(units, bench):
     package = ["rtl/pkg/osd_pkg.sv"]
     library = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/lib").glob("*.sv"))
-    return package + library + units + ["tb/models/ICGx1_ASAP7_75t_R.v", "tb/unit/osd_apb_tb.sv"]
+    return package + library + units + ["tb/models/ICGx1_ASAP7_75t_R.v", bench]
 
 
 def kind(message):
@@ -56,12 +59,12 @@ def kind(message):
     return re.sub(r"\d+(\.\d+)?", "N", text)
 
 
-def build(name, units, defines, work):
+def build(name, units, defines, work, bench):
     folder = work / name
     folder.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-j", "2", "--timescale", "1ns/1ps", "-Wno-fatal",
                *defines, "--top-module", "osd_apb_tb", "-Mdir", str(folder / "obj"), "-o", "sim",
-               *sources(units)]
+               *sources(units, bench)]
     with open(folder / "build.log", "w") as log:
         code = subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode
     return folder / "obj" / "sim" if code == 0 else None
@@ -69,10 +72,11 @@ def build(name, units, defines, work):
 
 def run(sim, folder, period):
     log = folder / f"pclk_{period}.log"
+    plusargs = [f"+seed={period[5:]}"] if str(period).startswith("suite") else \
+        ["+test=limits", f"+pclk_ns={period}", "+watchdog_ns=1000000000", "+verilator+error+limit+100000"]
     try:
         with open(log, "w") as out:
-            code = subprocess.run([str(sim), "+test=limits", f"+pclk_ns={period}", "+watchdog_ns=1000000000",
-                                   "+verilator+error+limit+100000"], cwd=ROOT, stdout=out,
+            code = subprocess.run([str(sim), *plusargs], cwd=ROOT, stdout=out,
                                   stderr=subprocess.STDOUT, timeout=600).returncode
     except subprocess.TimeoutExpired:
         return "timeout", Counter()
@@ -90,22 +94,29 @@ def run(sim, folder, period):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--sources", default="build/eco_1_1/src")
     parser.add_argument("--work", default="build/apb_limits")
     parser.add_argument("--jobs", type=int, default=8)
     args = parser.parse_args()
+    release = (ROOT / args.sources).resolve()
+    bench = release / "tb/unit/osd_apb_tb.sv"
+    if not bench.exists():
+        print(f"FAIL: no patched copy in {release} (make eco-sources)")
+        return 1
     work = (ROOT / args.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     started = time.time()
 
-    variants = {"rtl": ([f"rtl/top/{u}" for u in UNITS], []),
-                "release_1.0": ([f"rtl/base/top/{u}" for u in UNITS], ["-DOSD_RELEASE_1_0"])}
+    variants = {"release_1.1": ([str(release / "rtl/top" / u) for u in UNITS], []),
+                "release_1.0": ([f"rtl/top/{u}" for u in UNITS], ["-DOSD_RELEASE_1_0"])}
     for patch in BAD:
         copy = work / patch / "rtl"
         (copy / "top").mkdir(parents=True)
         for unit in UNITS:
-            shutil.copy(ROOT / "rtl/top" / unit, copy / "top" / unit)
-        done = subprocess.run(["patch", "-s", "-p2", "-d", str(copy), "-i", str(ROOT / "tb/bad" / f"{patch}.patch")],
+            shutil.copy(release / "rtl/top" / unit, copy / "top" / unit)
+        done = subprocess.run(["patch", "-s", "-p2", "-d", str(copy), "-i",
+                               str(ROOT / "eco/release-1.1/bad" / f"{patch}.patch")],
                               capture_output=True, text=True)
         if done.returncode != 0:
             print(f"FAIL {patch}: the patch does not apply: {done.stdout}{done.stderr}".strip())
@@ -113,10 +124,14 @@ def main():
         variants[patch] = ([str(copy / "top" / u) for u in UNITS], [])
 
     with ThreadPoolExecutor(args.jobs) as pool:
-        sims = dict(zip(variants, pool.map(lambda item: build(item[0], item[1][0], item[1][1], work),
+        sims = dict(zip(variants, pool.map(lambda item: build(item[0], item[1][0], item[1][1], work, str(bench)),
                                            variants.items())))
         jobs = {(name, period): pool.submit(run, sims[name], work / name, period)
                 for name in variants if sims[name] for period in PERIODS}
+        # the bench's other tests, on release 1.1, with two seeds
+        for seed in ("suite1", "suite2"):
+            if sims["release_1.1"]:
+                jobs[("release_1.1", seed)] = pool.submit(run, sims["release_1.1"], work / "release_1.1", seed)
         results = {key: job.result() for key, job in jobs.items()}
 
     good = True
@@ -135,21 +150,25 @@ def main():
         if any(v in ("timeout", "no verdict") for v in verdicts):
             good = False
             print(f"  FAIL: a run of {name} ended without a verdict")
-        if name == "rtl" and any(v != "pass" for v in verdicts):
+        if name == "release_1.1" and any(v != "pass" for v in verdicts):
             good = False
-            print("  FAIL: the RTL must pass at every period")
+            print("  FAIL: release 1.1's RTL must pass at every period")
         if name == "release_1.0" and any(v != "fail" for v in verdicts):
             good = False
             print("  FAIL: release 1.0's RTL must fail at every period")
         if name in BAD and "fail" not in verdicts:
             good = False
             print(f"  FAIL: {name} ({BAD[name]}) was not caught")
-        if name != "rtl":
+        if name != "release_1.1":
             total = Counter()
             for period in PERIODS:
                 total.update(results[(name, period)][1])
             for words, count in total.most_common(6):
                 print(f"  {count:4d}  {words}")
+    for seed in ("suite1", "suite2"):
+        verdict = results.get(("release_1.1", seed), ("no build", None))[0]
+        print(f"release_1.1 other tests, +seed={seed[5:]}: {verdict}")
+        good = good and verdict == "pass"
     print(f"apb limits: {'PASS' if good else 'FAIL'} ({time.time() - started:.0f} s)")
     return 0 if good else 1
 

@@ -20,10 +20,16 @@ BESIDE = True
 
 STEPS = [
     ("model", "cd model && python3 -m pytest -q"),
+    ("release 1.1 sources: the ECO's patches applied to a copy", "make eco-sources"),
     ("unit benches", "python3 scripts/unit_benches.py --jobs 4", BESIDE),
-    ("sign-off gazipur_osd: lock, design, bench, mutants, coverage",
-     f"signoff run signoff/gazipur_osd.toml --only lock,design,bench,mutants,coverage -j {THREADS} --out build/signoff/ci_top",
+    ("sign-off gazipur_osd release 1.1: lock, design, bench, mutants, coverage",
+     f"signoff run signoff/gazipur_osd_1_1.toml --only lock,design,bench,mutants,coverage -j {THREADS} "
+     "--out build/signoff/ci_top_1_1",
      BESIDE),
+    ("APB limits at eight pclk periods: release 1.1 passes, release 1.0 and four bad copies fail",
+     "python3 scripts/check_apb_limits.py --jobs 4 --work build/apb_limits", BESIDE),
+    ("sign-off gazipur_osd release 1.0 (frozen): lock, design",
+     f"signoff run signoff/gazipur_osd.toml --only lock,design -j {THREADS} --out build/signoff/ci_top"),
     ("sign-off osd_slice: lock, design",
      f"signoff run signoff/osd_slice.toml --only lock,design -j {THREADS} --out build/signoff/ci_slice"),
     ("osd_slice through placement, layout checks, equivalence", f"make ci-flow THREADS={THREADS}"),

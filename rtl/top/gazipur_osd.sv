@@ -46,7 +46,6 @@ module gazipur_osd (
   logic [7:0] slice_rst_n;
   logic       apb_rst_n;
   logic       apb_core_reset;
-  logic       bridge_hold;
 
   // bridge to register file
   logic        bridge_req;
@@ -119,8 +118,7 @@ module gazipur_osd (
     .compositor_rst_n(compositor_rst_n),
     .slice_rst_n     (slice_rst_n),
     .apb_rst_n       (apb_rst_n),
-    .apb_core_reset  (apb_core_reset),
-    .bridge_hold     (bridge_hold)
+    .apb_core_reset  (apb_core_reset)
   );
 
   osd_apb_bridge u_apb_bridge (
@@ -147,7 +145,6 @@ module gazipur_osd (
     .clk          (clk),
     .rst_n        (regs_rst_n),
     .scan_en      (scan_en),
-    .bridge_hold  (bridge_hold),
     .bridge_req   (bridge_req),
     .bridge_write (bridge_write),
     .bridge_word  (bridge_word),

@@ -2,9 +2,7 @@
 // four-phase req/ack handshake. The address, data and direction registers load
 // only while req and the synchronized ack are both low, so they hold still
 // whenever the core samples them. While the core is in reset an access ends
-// with PSLVERR and is never passed on, and so does an access that saw the
-// core reset at any clock of it, even if the reset has gone when the access
-// phase comes: the reset level can rise and fall inside a setup phase.
+// with PSLVERR and is never passed on.
 module osd_apb_bridge (
   input  logic        pclk,
   input  logic        rst_n,
@@ -31,8 +29,6 @@ module osd_apb_bridge (
   logic finished;
   logic idle;
   logic access;
-  logic cut;
-  logic reset_seen;
 
   // port registers
   always_ff @(posedge pclk) begin
@@ -71,26 +67,20 @@ module osd_apb_bridge (
   // PREADY, so finished blocks a second start until penable has dropped.
   assign access = psel_q && penable_q && !apb_pready && !finished;
 
-  // The core reset, as now or as seen earlier in this access. cut holds it
-  // from a clock with psel high until PREADY or until psel falls.
-  assign reset_seen = core_reset || cut;
-
   // handshake
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       req <= 1'b0;
-      cut <= 1'b0;
       finished <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
       finished <= (finished || apb_pready) && penable_q;
-      cut <= psel_q && reset_seen && !apb_pready;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      if (req && reset_seen) begin
+      if (req && core_reset) begin
         req <= 1'b0;
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
@@ -100,7 +90,7 @@ module osd_apb_bridge (
         if (!write)
           apb_prdata <= rdata;
       end else if (idle && access) begin
-        if (reset_seen) begin
+        if (core_reset) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
         end else begin

@@ -3,15 +3,11 @@
 // direction are then captured, the access is made on the next clock, and ack
 // stays high until req falls. After a reset no request is taken before req has
 // been seen low, so a request left over from before the reset is never served.
-// bridge_hold, high from a core reset until the bridge has seen it, counts as
-// a reset for that: a request raised before the bridge saw the reset is ended
-// by the bridge with PSLVERR, so it must not land here.
 module osd_regs (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
   // bridge handshake
-  input  logic              bridge_hold,
   input  logic              bridge_req,
   input  logic              bridge_write,
   input  logic [9:0]        bridge_word,
@@ -76,9 +72,7 @@ module osd_regs (
       pending <= 1'b0;
       bridge_ack <= 1'b0;
     end else begin
-      if (bridge_hold)
-        armed <= 1'b0;
-      else if (!req_sync)
+      if (!req_sync)
         armed <= 1'b1;
       pending <= take;
       if (pending)

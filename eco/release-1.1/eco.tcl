@@ -1,6 +1,7 @@
 # Release 1.1 netlist change on the routed release 1.0 top: the core reset
 # level held for the APB side until its copy returns, the register file's
-# hold, and the bridge's cut flag. Names of the release 1.0 netlist.
+# hold, and the bridge's cut flag. Names of the release 1.0 netlist; new
+# registers are named as synthesis names them.
 
 set block [ord::get_db_block]
 
@@ -115,6 +116,7 @@ set pend {u_reset_ctrl.apb_reset_pend$_DFF_P_}
 set seen1 {u_reset_ctrl.u_apb_reset_seen.stage1$_DFF_P_}
 set seen2 {u_reset_ctrl.u_apb_reset_seen.stage2$_DFF_P_}
 set cut {u_apb_bridge.cut$_DFF_P_}
+set echo {u_reset_ctrl.apb_reset_echo$_DFF_P_}
 
 # New registers, scan flops on the clock leaves of their neighbours
 foreach name [list $flag $pend $seen1 $seen2] {
@@ -122,9 +124,11 @@ foreach name [list $flag $pend $seen1 $seen2] {
   eco_connect $core_clock $name CLK
   eco_connect $core_scan_enable $name SE
 }
-eco_cell $cut SDFHx1_ASAP7_75t_L $level2
-eco_connect $apb_clock $cut CLK
-eco_connect $apb_scan_enable $cut SE
+foreach name [list $cut $echo] {
+  eco_cell $name SDFHx1_ASAP7_75t_L $level2
+  eco_connect $apb_clock $name CLK
+  eco_connect $apb_scan_enable $name SE
+}
 
 foreach {net pin} {eco_flag_n QN eco_pend_n QN eco_seen1_n QN eco_seen2_n QN} name [list $flag $pend $seen1 $seen2] {
   eco_new_net $net
@@ -132,86 +136,93 @@ foreach {net pin} {eco_flag_n QN eco_pend_n QN eco_seen1_n QN eco_seen2_n QN} na
 }
 eco_new_net eco_cut_n
 eco_connect eco_cut_n $cut QN
+eco_new_net eco_echo_n
+eco_connect eco_echo_n $echo QN
 
 # Flag: (flag & core_reset) | (!seen & (flag | pend | core_reset))
-eco_cell eco_flag_any NAND3x1_ASAP7_75t_R $core_flop
-eco_cell eco_flag_keep NOR2x1_ASAP7_75t_R $core_flop
-eco_cell eco_flag_next AO21x1_ASAP7_75t_R $core_flop
+eco_cell u_eco_flag_any NAND3x1_ASAP7_75t_R $core_flop
+eco_cell u_eco_flag_keep NOR2x1_ASAP7_75t_R $core_flop
+eco_cell u_eco_flag_next AO21x1_ASAP7_75t_R $core_flop
 foreach net {eco_flag_any eco_flag_keep eco_flag_d} {
   eco_new_net $net
 }
-eco_connect eco_flag_n eco_flag_any A eco_flag_keep A
-eco_connect eco_pend_n eco_flag_any B
-eco_connect $core_reset_n eco_flag_any C eco_flag_keep B
-eco_connect eco_flag_any eco_flag_any Y eco_flag_next A2
-eco_connect eco_flag_keep eco_flag_keep Y eco_flag_next B
-eco_connect eco_seen2_n eco_flag_next A1
-eco_connect eco_flag_d eco_flag_next Y $flag D
+eco_connect eco_flag_n u_eco_flag_any A u_eco_flag_keep A
+eco_connect eco_pend_n u_eco_flag_any B
+eco_connect $core_reset_n u_eco_flag_any C u_eco_flag_keep B
+eco_connect eco_flag_any u_eco_flag_any Y u_eco_flag_next A2
+eco_connect eco_flag_keep u_eco_flag_keep Y u_eco_flag_next B
+eco_connect eco_seen2_n u_eco_flag_next A1
+eco_connect eco_flag_d u_eco_flag_next Y $flag D
 
 # Pend: seen & (pend | (core_reset & !flag))
-eco_cell eco_flag_true INVx1_ASAP7_75t_R $core_flop
-eco_cell eco_pend_keep OA21x2_ASAP7_75t_R $core_flop
-eco_cell eco_pend_next NOR2x1_ASAP7_75t_R $core_flop
+eco_cell u_eco_flag_true INVx1_ASAP7_75t_R $core_flop
+eco_cell u_eco_pend_keep OA21x2_ASAP7_75t_R $core_flop
+eco_cell u_eco_pend_next NOR2x1_ASAP7_75t_R $core_flop
 foreach net {eco_flag eco_pend_keep eco_pend_d} {
   eco_new_net $net
 }
-eco_connect eco_flag_n eco_flag_true A
-eco_connect eco_flag eco_flag_true Y eco_pend_keep A2
-eco_connect $core_reset_n eco_pend_keep A1
-eco_connect eco_pend_n eco_pend_keep B
-eco_connect eco_pend_keep eco_pend_keep Y eco_pend_next B
-eco_connect eco_seen2_n eco_pend_next A
-eco_connect eco_pend_d eco_pend_next Y $pend D
+eco_connect eco_flag_n u_eco_flag_true A
+eco_connect eco_flag u_eco_flag_true Y u_eco_pend_keep A2
+eco_connect $core_reset_n u_eco_pend_keep A1
+eco_connect eco_pend_n u_eco_pend_keep B
+eco_connect eco_pend_keep u_eco_pend_keep Y u_eco_pend_next B
+eco_connect eco_seen2_n u_eco_pend_next A
+eco_connect eco_pend_d u_eco_pend_next Y $pend D
 
-# Copy back into the core domain
-eco_cell eco_seen1_in INVx1_ASAP7_75t_R $core_flop
-eco_cell eco_seen2_in INVx1_ASAP7_75t_R $core_flop
+# Copy back into the core domain, a pclk edge behind the bridge's
+eco_cell u_eco_echo_in NOR2x1_ASAP7_75t_R $level2
+eco_new_net eco_echo_d
+eco_connect $apb_reset_n_n u_eco_echo_in A
+eco_connect $level2_n u_eco_echo_in B
+eco_connect eco_echo_d u_eco_echo_in Y $echo D
+eco_cell u_eco_seen1_in INVx1_ASAP7_75t_R $core_flop
+eco_cell u_eco_seen2_in INVx1_ASAP7_75t_R $core_flop
 eco_new_net eco_seen1_d
 eco_new_net eco_seen2_d
-eco_connect $level2_n eco_seen1_in A
-eco_connect eco_seen1_d eco_seen1_in Y $seen1 D
-eco_connect eco_seen1_n eco_seen2_in A
-eco_connect eco_seen2_d eco_seen2_in Y $seen2 D
+eco_connect eco_echo_n u_eco_seen1_in A
+eco_connect eco_seen1_d u_eco_seen1_in Y $seen1 D
+eco_connect eco_seen1_n u_eco_seen2_in A
+eco_connect eco_seen2_d u_eco_seen2_in Y $seen2 D
 
 # Level synchronizer: the flag in, cleared by the APB reset
 eco_remove _087862_
-eco_cell eco_level1_in NOR2x1_ASAP7_75t_R $level1
-eco_cell eco_level2_in NOR2x1_ASAP7_75t_R $level2
+eco_cell u_eco_level1_in NOR2x1_ASAP7_75t_R $level1
+eco_cell u_eco_level2_in NOR2x1_ASAP7_75t_R $level2
 eco_new_net eco_level1_d
 eco_new_net eco_level2_d
-eco_connect $apb_reset_n_n eco_level1_in A eco_level2_in A
-eco_connect eco_flag_n eco_level1_in B
-eco_connect eco_level1_d eco_level1_in Y $level1 D
-eco_connect $level1_n eco_level2_in B
-eco_connect eco_level2_d eco_level2_in Y $level2 D
+eco_connect $apb_reset_n_n u_eco_level1_in A u_eco_level2_in A
+eco_connect eco_flag_n u_eco_level1_in B
+eco_connect eco_level1_d u_eco_level1_in Y $level1 D
+eco_connect $level1_n u_eco_level2_in B
+eco_connect eco_level2_d u_eco_level2_in Y $level2 D
 
 # Register file: no request taken while the bridge has not seen the reset
-eco_cell eco_hold_n AND2x2_ASAP7_75t_R $armed
-eco_cell eco_armed_in AND2x2_ASAP7_75t_R $armed
+eco_cell u_eco_hold_n AND2x2_ASAP7_75t_R $armed
+eco_cell u_eco_armed_in AND2x2_ASAP7_75t_R $armed
 eco_new_net eco_hold_n
 eco_new_net eco_armed_d
-eco_connect eco_flag_n eco_hold_n A
-eco_connect eco_pend_n eco_hold_n B
-eco_connect eco_hold_n eco_hold_n Y eco_armed_in B
-eco_connect $armed_data eco_armed_in A
-eco_connect eco_armed_d eco_armed_in Y $armed D
+eco_connect eco_flag_n u_eco_hold_n A
+eco_connect eco_pend_n u_eco_hold_n B
+eco_connect eco_hold_n u_eco_hold_n Y u_eco_armed_in B
+eco_connect $armed_data u_eco_armed_in A
+eco_connect eco_armed_d u_eco_armed_in Y $armed D
 
 # Bridge: the reset as now or as seen earlier in the access
-eco_cell eco_reset_seen_n AND2x2_ASAP7_75t_R $level2
+eco_cell u_eco_reset_seen_n AND2x2_ASAP7_75t_R $level2
 eco_new_net eco_reset_seen_n
-eco_connect eco_reset_seen_n eco_reset_seen_n Y _054270_ A _086294_ A _087861_ A
-eco_connect $level2_n eco_reset_seen_n A
-eco_connect eco_cut_n eco_reset_seen_n B
-eco_cell eco_cut_any NOR3x1_ASAP7_75t_R $level2
-eco_cell eco_cut_in AND2x2_ASAP7_75t_R $level2
+eco_connect eco_reset_seen_n u_eco_reset_seen_n Y _054270_ A _086294_ A _087861_ A
+eco_connect $level2_n u_eco_reset_seen_n A
+eco_connect eco_cut_n u_eco_reset_seen_n B
+eco_cell u_eco_cut_any NOR3x1_ASAP7_75t_R $level2
+eco_cell u_eco_cut_in AND2x2_ASAP7_75t_R $level2
 eco_new_net eco_cut_any
 eco_new_net eco_cut_d
-eco_connect $apb_reset_n_n eco_cut_any A
-eco_connect $psel_q_n eco_cut_any B
-eco_connect eco_reset_seen_n eco_cut_any C
-eco_connect eco_cut_any eco_cut_any Y eco_cut_in A
-eco_connect $pready_n eco_cut_in B
-eco_connect eco_cut_d eco_cut_in Y $cut D
+eco_connect $apb_reset_n_n u_eco_cut_any A
+eco_connect $psel_q_n u_eco_cut_any B
+eco_connect eco_reset_seen_n u_eco_cut_any C
+eco_connect eco_cut_any u_eco_cut_any Y u_eco_cut_in A
+eco_connect $pready_n u_eco_cut_in B
+eco_connect eco_cut_d u_eco_cut_in Y $cut D
 
 # Scan: the core registers after the core reset flop, the cut flag after
 # the level synchronizer, each in the chain that already runs there
@@ -230,9 +241,10 @@ eco_connect eco_pend_n $seen1 SI
 eco_connect eco_seen1_n $seen2 SI
 eco_connect eco_seen2_n $next_core SI
 eco_connect $level2_n $cut SI
-eco_connect eco_cut_n $next_apb SI
+eco_connect eco_cut_n $echo SI
+eco_connect eco_echo_n $next_apb SI
 set ::eco_scan [list "$core_flop -> $flag -> $pend -> $seen1 -> $seen2 -> $next_core" \
-  "$level2 -> $cut -> $next_apb"]
+  "$level2 -> $cut -> $echo -> $next_apb"]
 
 puts "eco: [llength $::eco_cells] cells added, [llength $::eco_removed] removed, [llength $::eco_nets] nets added, [llength $::eco_rewired] pins moved"
 foreach line $::eco_rewired {

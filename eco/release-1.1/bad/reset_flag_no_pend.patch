@@ -1,6 +1,6 @@
 --- a/rtl/top/osd_reset_ctrl.sv
 +++ b/rtl/top/osd_reset_ctrl.sv
-@@ -73,9 +73,8 @@
+@@ -74,9 +74,8 @@
    // the answer to a new rise, since the flag rises only while the copy
    // reads low.
    always_ff @(posedge clk) begin
