@@ -202,10 +202,10 @@ saw it at any ``pclk`` edge from its setup phase on. The core holds the reset
 level for the bridge up until the bridge's copy of it has come back, so the
 bridge sees every core reset, however short, at any ``pclk`` period. An access
 already passed to the core when the reset begins ends with PSLVERR at most
-four ``pclk`` cycles after the reset begins (six if it begins less than three
+four ``pclk`` cycles after the reset begins (six if it begins less than eight
 cycles after an earlier core reset ended), unless it completed before it.
-Accesses also end with PSLVERR for up to three ``pclk`` cycles after the core
-has left reset. For any ``pclk`` period from 10 ns up, with no upper limit,
+Accesses also end with PSLVERR for up to four ``pclk`` cycles after the core
+has left reset (eight after a reset close behind another). For any ``pclk`` period from 10 ns up, with no upper limit,
 and at any phase against ``clk``, an access that overlaps a core reset (from
 its setup phase to its PREADY) either completes before the reset with OKAY and
 its effect, or ends with PSLVERR and has no effect on the register file. No
@@ -216,7 +216,9 @@ request until the bridge has seen the reset. While ``presetn`` is asserted,
 PREADY stays 0 and no access completes. The bridge leaves reset on the second
 rising edge of ``pclk`` after ``presetn`` rises and first samples the port on
 the third, so an access whose setup phase is in the first cycle after the
-release completes normally but takes one cycle more than usual. No access
+release takes one cycle more than usual. It completes normally, unless a core
+reset came while ``presetn`` was asserted: the bridge then sees that reset
+first, and the access ends with PSLVERR. No access
 takes effect twice.
 
 ``apb_paddr[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes,

@@ -194,20 +194,27 @@ near its unit. Every clock gate is open while the internal reset is asserted,
 so that gated registers see reset edges.
 
 ``presetn`` resets the APB domain through a ``pclk`` reset synchronizer in the
-same way, without a stretch. The core reset reaches the APB domain as a level
-that the core holds up until the APB domain has seen it. A flag in the core
-domain rises with the core reset, a two-flop ``pclk`` synchronizer brings it
-to the bridge, and a two-flop ``clk`` synchronizer brings that copy back. The
-flag falls once the core reset has ended and the copy of its rise has come
-back. It rises only while the copy reads low, so that a copy still high from
-the last reset is never taken for the answer to a new one; a core reset that
-comes while the copy is high is kept until the copy has fallen, and then
-raises the flag. The core never waits for ``pclk``. Only the register file
-does: while the flag is up or a reset is kept it takes no request from the
-bridge, and after that, as after its own reset, none before it has seen the
-request low. The bridge ends with PSLVERR every access in which it saw the
-level, at any ``pclk`` edge from the setup phase on, even if the level has
-fallen by the time the access phase comes.
+same way, without a stretch.
+
+Release 1.1 brings the core reset to the APB domain as a level that the core
+holds up until the APB domain has seen it. A flag in the core domain rises
+with the core reset, and a two-flop ``pclk`` synchronizer brings it to the
+bridge. One ``pclk`` edge later a register takes the synchronizer's output,
+and a two-flop ``clk`` synchronizer brings that copy back. The copy leaves a
+``pclk`` edge behind the bridge's own, so that a request the bridge raised on
+the edge where the level rose has been dropped before the core can see the
+copy. The flag falls once the core reset has ended and the copy of its rise
+has come back. It rises only while the copy reads low, so that a copy still
+high from the last reset is never taken for the answer to a new one. A core
+reset that comes while the copy is high is kept until the copy has fallen,
+and then raises the flag.
+
+The core never waits for ``pclk``. Only the register file does: while the
+flag is up or a reset is kept it takes no request from the bridge, and after
+that, as after its own reset, none before it has seen the request low. The
+bridge ends with PSLVERR every access in which it saw the level, at any
+``pclk`` edge from the setup phase on, even if the level has fallen by the
+time the access phase comes.
 
 So for any ``pclk`` period from 10 ns up, with no upper limit, at any phase
 against ``clk``, an APB access that overlaps a core reset, from its setup
@@ -215,20 +222,25 @@ phase to its PREADY, either completes before the reset with OKAY and its
 effect, or ends with PSLVERR and has no effect on the register file. No access
 hangs, and no write lands behind a PSLVERR. While ``pclk`` runs, such an
 access ends at most four ``pclk`` cycles after the core reset begins, or its
-setup phase if later, and six if the reset begins less than three cycles
-after an earlier one ended, since the copy of the earlier one must fall
-first. An
-access whose setup phase begins up to three ``pclk`` cycles after the core
-reset ends may also end with PSLVERR, and then has no effect either. The
-``pclk`` synchronizer of the level is cleared by the APB reset, so that the
-flag and its copy are known after ``presetn`` even in a simulation from X.
-While ``presetn`` is asserted the copy reads low and a flag that rises waits
-for the release. With ``pclk`` stopped the flag stays up and the register
-file takes no request; the bridge sees the reset at the second ``pclk`` edge
-after the clock runs again. A stopped ``pclk``, or ``presetn`` held low, never
-holds the video path or the lanes in reset. The bridge's unit testbench shows
-all of this at ``pclk`` periods of 10, 15, 20, 22, 30, 50, 100 and 1,000 ns
-(``+test=limits``), and fails on release 1.0's RTL at each of them.
+setup phase if that is later. It takes up to six when the reset begins less
+than eight cycles after an earlier one ended, because the copy of the earlier
+one must fall first. An access whose setup phase begins up to four ``pclk``
+cycles after the core reset ends may also end with PSLVERR (eight after a
+reset close behind another), and then has no effect either.
+
+The ``pclk`` synchronizer of the level is cleared by the APB reset. While
+``presetn`` is asserted the copy reads low, and a flag that rises waits for
+the release. With ``pclk`` stopped the flag stays up and the register file
+takes no request. A stopped ``pclk``, or ``presetn`` held low, never holds the
+video path or the lanes in reset. In a four-state simulation from X the flag
+and its copy become known only once both resets have been asserted at the
+same time, because each side's value comes from the other's. With separate
+pulses at power-up they stay X, which silicon does not show. The bridge's unit
+testbench shows the rest at ``pclk`` periods of 10, 15, 20, 22, 30, 50, 100
+and 1,000 ns (``+test=limits``), and fails on release 1.0's RTL at each of
+them. Release 1.0 had only the plain two-flop synchronizer of the core reset
+level, which could see the shortest reset late or miss it, so it needed a
+``pclk`` of 20 ns or less.
 
 The top-level ports stop transfers from the third ``clk`` edge after ``rst_n``
 falls (``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). A beat
@@ -258,7 +270,7 @@ After release              the core takes a request only once the      the bridg
                            has been seen low
 =========================  =========================================  ===================================
 
-For up to three ``pclk`` cycles after the core leaves reset, accesses still
+For up to four ``pclk`` cycles after the core leaves reset, accesses still
 end with PSLVERR, until the bridge's copy of the reset level has fallen. An access that
 the core has taken before ``presetn`` falls is completed in the core but never
 acknowledged on APB.
