@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--threads", default="1")
     parser.add_argument("--tool", default="eqcheck")
     parser.add_argument("--budget", default="900")
+    parser.add_argument("--clocks", default="clk",
+                        help="clock inputs; with more than one, crossings are left to the other checks")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs beside its job file
@@ -53,6 +55,8 @@ def main():
         target.write(netlist)
 
     libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
+    clocks = args.clocks.split()
+    control = "control_rule: off\n" if len(clocks) > 1 else ""
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
@@ -62,8 +66,8 @@ liberty_files: [{libs}]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
-constants: {{scan_en: 0}}
+clock: [{", ".join(f"'{clock}'" for clock in clocks)}]
+{control}constants: {{scan_en: 0}}
 hints: ['in/stages']
 ignored_cells: ['TAPCELL_ASAP7_75t_L', 'TAPCELL_ASAP7_75t_R', 'TAPCELL_ASAP7_75t_SL']
 threads: {args.threads}

@@ -17,16 +17,17 @@ synthesize = SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) \
 synthesis_summary = grep -h 'FLOW-040' $(1)/synth.log || true
 
 # Reference of the RTL for the equivalence check, without the scan outputs
-# $(call reference,top,sources,out file)
+# $(call reference,top,sources,out file[,black boxes])
 reference = $(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
   $(foreach lib,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),--lib $(lib)) \
+  $(foreach box,$(4),--blackbox $(box)) \
   --ignore-assertions --remove-port scan_out -o $(3) $(2)
 
 # Equivalence of a netlist and the reference
-# $(call prove,top,reference,netlist,stages folder,work folder)
+# $(call prove,top,reference,netlist,stages folder,work folder[,clocks])
 prove = python3 tools/equiv.py --top $(1) --reference $(2) --netlist $(3) \
   --stages $(4) --work $(5) --threads $(THREADS) --tool $(EQUIV_TOOL) \
-  --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"
+  --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" $(if $(6),--clocks "$(6)")
 
 # Layout: the stock flow runs each step in the router's shell
 # laypnr's tree builder spends skew on slack unless -max_skew bounds it.
