@@ -317,13 +317,15 @@ base-top: final-top-base
 	  || { echo "base-top: the base is not release 1.0's layout"; exit 1; }
 	@echo "base-top: GDS, DEF and netlist equal release 1.0's ($(RELEASE_BASE))"
 
-# The patched copy of the sources. It is made anew each time; the stages
-# below judge it by content.
+# The patched copy of the sources, made anew beside it and copied over it by
+# content, so that a file that stays the same is not rewritten under a run
+# that reads it; the stages below judge it by content too.
 eco-sources:
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
+	@rm -rf $(ECO_SOURCES).new && mkdir -p $(ECO_SOURCES).new $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES).new/
 	@for patch in $(ECO_PATCHES); do \
-	  patch -s -p1 -d $(ECO_SOURCES) -i $(CURDIR)/$$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	  patch -s -p1 -d $(ECO_SOURCES).new -i $(CURDIR)/$$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+	@rsync -rc --delete $(ECO_SOURCES).new/ $(ECO_SOURCES)/ && rm -rf $(ECO_SOURCES).new
 	@echo "eco-sources: $(notdir $(ECO_PATCHES)) applied to a copy in $(ECO_SOURCES)"
 
 # Synthesis of the release 1.1 RTL, the netlist that sign-off's equivalence
