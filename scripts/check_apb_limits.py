@@ -13,6 +13,9 @@ on
   which must pass at every period;
 - release 1.0's (rtl/top), which must fail at every period: the fault that
   the handshake on the core reset mends acts at each of them;
+- release 1.1's again with the request 1.8 ns late into the register file
+  against the copy of the reset level (+req_skew_ns), as a longer wire would
+  make it, which must pass at every period too;
 - copies of release 1.1's with one patch of eco/release-1.1/bad applied, each
   of which must fail at one period or more, so that each part of the mend is
   seen to be needed.
@@ -37,12 +40,17 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PERIODS = [10, 15, 20, 22, 30, 50, 100, 1000]
 UNITS = ["osd_apb_bridge.sv", "osd_regs.sv", "osd_reset_ctrl.sv"]
+# bad copy: what it takes out, and the plusargs of its runs
 BAD = {
-    "bridge_no_cut": "an access whose setup phase saw the core reset is served once the reset has gone",
-    "regs_no_hold": "the register file takes requests before the bridge has seen the core reset",
-    "reset_flag_no_pend": "the reset level rises while the last copy still reads high",
-    "reset_seen_cleared": "the copy back into the core domain is cleared by the core reset",
+    "bridge_no_cut": ("an access whose setup phase saw the core reset is served once the reset has gone", []),
+    "regs_no_hold": ("the register file takes requests before the bridge has seen the core reset", []),
+    "reset_flag_no_pend": ("the reset level rises while the last copy still reads high", []),
+    "reset_seen_cleared": ("the copy back into the core domain is cleared by the core reset", []),
+    "reset_copy_early": ("the copy goes back from the bridge's own register, with the request 1.8 ns late",
+                         ["+req_skew_ns=1.8"]),
 }
+# the request into the register file later than the copy by a wire's delay
+SKEW = ["+req_skew_ns=1.8"]
 ASSERT = re.compile(r"Assertion failed in osd_apb_tb\.fail: \d+: (.*)$")
 
 
@@ -70,10 +78,10 @@ def build(name, units, defines, work, bench):
     return folder / "obj" / "sim" if code == 0 else None
 
 
-def run(sim, folder, period):
-    log = folder / f"pclk_{period}.log"
+def run(sim, folder, period, extra=()):
+    log = folder / f"pclk_{period}{'_skew' if extra else ''}.log"
     plusargs = [f"+seed={period[5:]}"] if str(period).startswith("suite") else \
-        ["+test=limits", f"+pclk_ns={period}", "+watchdog_ns=1000000000", "+verilator+error+limit+100000"]
+        ["+test=limits", f"+pclk_ns={period}", "+watchdog_ns=1000000000", "+verilator+error+limit+100000", *extra]
     try:
         with open(log, "w") as out:
             code = subprocess.run([str(sim), *plusargs], cwd=ROOT, stdout=out,
@@ -126,8 +134,12 @@ def main():
     with ThreadPoolExecutor(args.jobs) as pool:
         sims = dict(zip(variants, pool.map(lambda item: build(item[0], item[1][0], item[1][1], work, str(bench)),
                                            variants.items())))
-        jobs = {(name, period): pool.submit(run, sims[name], work / name, period)
+        jobs = {(name, period): pool.submit(run, sims[name], work / name, period, BAD[name][1] if name in BAD else ())
                 for name in variants if sims[name] for period in PERIODS}
+        if sims["release_1.1"]:
+            for period in PERIODS:
+                jobs[("release_1.1_skew", period)] = pool.submit(run, sims["release_1.1"], work / "release_1.1",
+                                                                 period, SKEW)
         # the bench's other tests, on release 1.1, with two seeds
         for seed in ("suite1", "suite2"):
             if sims["release_1.1"]:
@@ -136,8 +148,11 @@ def main():
 
     good = True
     print(f"{'variant':20s} " + " ".join(f"{p:>6d}" for p in PERIODS) + "   (pclk ns; failures, or pass)")
-    for name in variants:
-        if not sims[name]:
+    for name in [*variants, "release_1.1_skew"]:
+        if name == "release_1.1_skew":
+            if not sims["release_1.1"]:
+                continue
+        elif not sims[name]:
             print(f"{name:20s} build failed, see {work / name / 'build.log'}")
             good = False
             continue
@@ -150,16 +165,16 @@ def main():
         if any(v in ("timeout", "no verdict") for v in verdicts):
             good = False
             print(f"  FAIL: a run of {name} ended without a verdict")
-        if name == "release_1.1" and any(v != "pass" for v in verdicts):
+        if name.startswith("release_1.1") and any(v != "pass" for v in verdicts):
             good = False
-            print("  FAIL: release 1.1's RTL must pass at every period")
+            print(f"  FAIL: release 1.1's RTL must pass at every period ({name})")
         if name == "release_1.0" and any(v != "fail" for v in verdicts):
             good = False
             print("  FAIL: release 1.0's RTL must fail at every period")
         if name in BAD and "fail" not in verdicts:
             good = False
-            print(f"  FAIL: {name} ({BAD[name]}) was not caught")
-        if name != "release_1.1":
+            print(f"  FAIL: {name} ({BAD[name][0]}) was not caught")
+        if not name.startswith("release_1.1"):
             total = Counter()
             for period in PERIODS:
                 total.update(results[(name, period)][1])

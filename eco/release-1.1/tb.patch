@@ -36,17 +36,33 @@
      .apb_core_reset  (apb_core_reset)
    );
  
-@@ -103,6 +113,9 @@
+@@ -99,11 +109,24 @@
+     .rdata      (bridge_rdata)
+   );
+ 
++  // +req_skew_ns delays the request on its way into the register file, as a
++  // longer wire would, against the reset level's copy
++  real  req_skew = 0.0;
++  logic bridge_req_late = 1'b0;
++
++  initial void'($value$plusargs("req_skew_ns=%f", req_skew));
++
++  always @(bridge_req)
++    bridge_req_late <= #(req_skew) bridge_req;
++
+   osd_regs u_regs (
      .clk          (clk),
      .rst_n        (regs_rst_n),
      .scan_en      (1'b0),
+-    .bridge_req   (bridge_req),
 +`ifndef OSD_RELEASE_1_0
 +    .bridge_hold  (bridge_hold),
 +`endif
-     .bridge_req   (bridge_req),
++    .bridge_req   (bridge_req_late),
      .bridge_write (bridge_write),
      .bridge_word  (bridge_word),
-@@ -153,15 +166,28 @@
+     .bridge_wdata (bridge_wdata),
+@@ -153,15 +176,28 @@
        fail("unit reset registers disagree");
    end
  
@@ -77,7 +93,7 @@
    end
  
    // interrupted writes
-@@ -201,6 +227,8 @@
+@@ -201,6 +237,8 @@
    // presetn is low.
    int presetn_falls = 0;
    realtime access_end = -1.0;
@@ -86,7 +102,7 @@
  
    always @(negedge presetn) begin
      presetn_falls++;
-@@ -223,6 +251,7 @@
+@@ -223,6 +261,7 @@
      if (!presetn)
        return;
      falls = presetn_falls;
@@ -94,7 +110,7 @@
      apb_psel = 1'b1;
      apb_penable = 1'b0;
      apb_pwrite = write;
-@@ -239,6 +268,7 @@
+@@ -239,6 +278,7 @@
        if (presetn_falls != falls)
          return;
        if (apb_pready) begin
@@ -102,7 +118,7 @@
          rdata = apb_prdata;
          slverr = apb_pslverr;
          @(posedge pclk);
-@@ -777,8 +807,491 @@
+@@ -777,8 +817,491 @@
      clk_half = CLK_HALF;
    endtask
  
@@ -594,7 +610,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -787,6 +1300,9 @@
+@@ -787,6 +1310,9 @@
      #17.3;
      rst_n = 1'b1;
      settle();
@@ -604,7 +620,7 @@
      test_registers();
      test_error_flags();
      test_lane_cycles();
-@@ -800,6 +1316,7 @@
+@@ -800,6 +1326,7 @@
      test_slow_core_clock(5.0);
      test_slow_core_clock(12.5);
      read_check(ADDR_ID, 32'h4F53_4401);
@@ -612,7 +628,7 @@
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -808,7 +1325,10 @@
+@@ -808,7 +1335,10 @@
    end
  
    initial begin
