@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--budget", default="900")
     parser.add_argument("--clocks", default="clk",
                         help="clock inputs; with more than one, crossings are left to the other checks")
+    parser.add_argument("--reset", default="", help="reset inputs and their active values, as rst_n=0")
+    parser.add_argument("--reset-cycles", default="4")
     args = parser.parse_args()
 
     # eqcheck refuses paths through links and inputs beside its job file
@@ -57,6 +59,10 @@ def main():
     libs = ", ".join(f"'{lib}'" for lib in args.libs.split())
     clocks = args.clocks.split()
     control = "control_rule: off\n" if len(clocks) > 1 else ""
+    resets = dict(item.split("=") for item in args.reset.split())
+    if resets:
+        control += "reset: {" + ", ".join(f"{name}: {value}" for name, value in resets.items()) + "}\n"
+        control += f"reset_cycles: {args.reset_cycles}\n"
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']

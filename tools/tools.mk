@@ -24,10 +24,10 @@ reference = $(SYNTH_TOOL) ref --top $(1) --threads $(THREADS) \
   --ignore-assertions --remove-port scan_out -o $(3) $(2)
 
 # Equivalence of a netlist and the reference
-# $(call prove,top,reference,netlist,stages folder,work folder[,clocks])
+# $(call prove,top,reference,netlist,stages folder,work folder[,clocks[,resets]])
 prove = python3 tools/equiv.py --top $(1) --reference $(2) --netlist $(3) \
   --stages $(4) --work $(5) --threads $(THREADS) --tool $(EQUIV_TOOL) \
-  --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" $(if $(6),--clocks "$(6)")
+  --libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" $(if $(6),--clocks "$(6)") $(if $(7),--reset "$(7)")
 
 # Layout: the stock flow runs each step in the router's shell
 # laypnr's tree builder spends skew on slack unless -max_skew bounds it.
