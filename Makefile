@@ -380,11 +380,11 @@ equiv-top: final-top eco-sources
 	$(call stage,top-equiv-1.1,$(BUILD)/stamps/top-final-1.1 $(TOP_ECO_RTL) tools/equiv.py, \
 	  $(TOP_ECO)/equiv/report.json, \
 	  $(top_reference); \
-	  $(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv,clk pclk))
+	  $(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv,clk pclk,rst_n=0 presetn=0))
 
 equiv-top-control: final-top eco-sources
 	@$(top_reference)
-	@$(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_BASE_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv_control,clk pclk) \
+	@$(call prove,gazipur_osd,$(TOP_REFERENCE),$(TOP_BASE_RESULTS)/6_final.v,$(TOP)/synth/stages,$(TOP_ECO)/equiv_control,clk pclk,rst_n=0 presetn=0) \
 	  > $(TOP_ECO)/equiv_control.log 2>&1; status=$$?; tail -3 $(TOP_ECO)/equiv_control.log; \
 	  if test $$status -eq 0; then echo "equiv-top-control: release 1.0's netlist passed against the 1.1 RTL"; exit 1; fi; \
 	  echo "equiv-top-control: release 1.0's netlist fails against the 1.1 RTL, as it must"
