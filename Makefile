@@ -368,6 +368,26 @@ final-top: eco-release final-slice
 	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
 	@cat $(TOP_ECO)/reports/final/summary.txt
 
+# Timing of the APB domain, of the crossings and of the registers that the
+# ECO added or rewired, on release 1.0's and release 1.1's final top. It
+# reads the final databases as they stand and rebuilds nothing.
+ECO_ENDPOINTS := $(addsuffix /D,u_reset_ctrl.u_core_reset_level.stage1$$_DFF_P_ u_reset_ctrl.u_core_reset_level.stage2$$_DFF_P_ \
+  u_reset_ctrl.apb_reset_flag$$_DFF_P_ u_reset_ctrl.apb_reset_pend$$_DFF_P_ u_reset_ctrl.u_apb_reset_seen.stage1$$_DFF_P_ \
+  u_reset_ctrl.u_apb_reset_seen.stage2$$_DFF_P_ u_reset_ctrl.apb_reset_echo$$_DFF_P_ u_apb_bridge.cut$$_DFF_P_ \
+  u_regs.armed$$_DFFE_PP_ u_apb_bridge.req$$_DFFE_PP_ u_apb_bridge.apb_pslverr$$_DFF_P_)
+.PHONY: eco-timing
+eco-timing:
+	@mkdir -p $(TOP_ECO)
+	@for which in base $(TOP_RELEASE); do \
+	  APB_THREADS=$(THREADS) APB_SLOW_LIBS="$(SLOW_CELL_LIBS) $(SLICE_VIEW)/osd_slice_slow.lib" \
+	  APB_FAST_LIBS="$(FAST_CELL_LIBS) $(SLICE_VIEW)/osd_slice_fast.lib" \
+	  APB_ODB=$(BUILD)/gazipur_osd/orfs/results/asap7/gazipur_osd/$$which/6_final.odb APB_SDC=constraints/gazipur_osd.sdc \
+	  APB_RC=$(KIT_DIR)/setRC.tcl APB_RCX=$(KIT_DIR)/rcx_patterns.rules APB_DIR=$(TOP_ECO)/apb_$$which \
+	  APB_ENDPOINTS='$(ECO_ENDPOINTS)' $(PNR_TOOL) -exit flow/report_apb.tcl > $(TOP_ECO)/apb_$$which.log 2>&1 \
+	  || { tail -20 $(TOP_ECO)/apb_$$which.log; exit 1; }; \
+	  echo "== $$which"; cat $(TOP_ECO)/apb_$$which/summary.txt; \
+	done
+
 # Equivalence of the release 1.1 top's final netlist and its RTL, the slices
 # as boxes. As a control, release 1.0's final netlist must fail against the
 # same RTL, at the changed registers.
