@@ -1,0 +1,126 @@
+Release 1.1 ECO on the routed top
+=================================
+
+Release 1.0 needed ``pclk`` of 20 ns or less (finding C-2 of the *Design
+review*). Its core reset reached the APB domain through a plain two-flop
+level synchronizer, so a slow ``pclk`` could see the shortest core reset (41
+core clocks, 36.4 ns) late or not at all. The bridge then ended a write with
+PSLVERR after the core had taken it, ended an access that began inside the
+reset with OKAY after it, or waited for an acknowledge that never came. The
+bridge's limits test (``+test=limits`` of ``tb/unit/osd_apb_tb.sv`` in the
+patched copy) shows all three on release 1.0's RTL, at every ``pclk`` period
+from 10 to 1,000 ns.
+
+The fix, in ``eco/release-1.1/rtl.patch``, holds the reset level for the APB
+side until its copy returns (``apb_reset_flag`` and ``apb_reset_pend``), sends
+the copy back a ``pclk`` edge behind the bridge's own register
+(``apb_reset_echo``, two flops into ``clk``), keeps the register file from
+taking requests meanwhile (``bridge_hold`` clears ``armed``), and has the
+bridge end with PSLVERR every access that saw the level (``cut``). The same
+change as a netlist edit, ``eco/release-1.1/eco.tcl``, ran on release 1.0's
+final top database (``make final-top``, commit ``ab1d162`` and later; the
+layout has not changed since).
+
+Base
+----
+
+``make base-top`` rebuilt release 1.0's top from the frozen sources and found
+its GDS, DEF and netlist equal to release 1.0's by SHA-256
+(``flow/gazipur_osd/release_1_0.sha256``: GDS ``6a11e379...``, the hand-off's
+digest of ``gazipur_osd.gds``). During this work the slice and the top were
+built twice from synthesis on, by accident, after a change to the tools'
+make include. Both times the slice's GDS (md5 ``1412287e...``) and views and
+the top's database came out byte for byte the same.
+
+Changes
+-------
+
+The counts come from ``scripts/def_compare.py`` on the two final DEFs
+(``runs/eco-1.1-def-changes.txt``) and from the ECO's own list.
+
+=================================  =====  =========================================
+change                             count  what
+=================================  =====  =========================================
+cells added                        22     six ``SDFHx1`` scan flops (flag, pend,
+                                          two copy stages, echo, cut) and 16 gates
+cells removed                      1      ``_087862_``, the inverter in front of the
+                                          level synchronizer's second stage
+pins moved to new nets             8      the level synchronizer's two D pins, the
+                                          D pin of ``u_regs.armed``, three bridge
+                                          gates that read the level, two scan links
+nets added                         22
+nets with other pins               13     the above, and the two clock leaves and
+                                          two scan enable nets that took the flops
+existing nets routed again         15     the 13, and two neighbours the router moved
+                                          (``_009275_``, ``_015787_``)
+cells moved                        0      every placed cell was held fixed while the
+                                          new ones were placed
+fillers                            46 in  laid again in the gaps, 13 of them another
+                                   56 out size
+=================================  =====  =========================================
+
+The core registers sit on ``clknet_leaf_9_clk_core`` beside
+``u_reset_ctrl.core_reset``, the APB registers on ``clknet_leaf_3_pclk``
+beside the level synchronizer. Each is stitched into the chain that already
+ran there: ``core_reset -> apb_reset_flag -> apb_reset_pend ->
+u_apb_reset_seen.stage1 -> stage2 -> stretch_count[3]`` (a chain of the core
+clock) and ``u_core_reset_level.stage2 -> cut -> apb_reset_echo ->
+u_apb_bridge.wdata[5]`` (chain 15, APB segment). Net ``_052876_`` (the removed
+inverter's output) is left in the database with no pin and no wire.
+
+Timing
+------
+
+``make eco-timing`` (extracted wires, both final databases):
+
+==============================================  ==============  ==============
+path                                            1.0             1.1
+==============================================  ==============  ==============
+whole top, setup at SS / hold at FF             +28.1 / +10.1   +28.0 / +10.1
+APB domain, hold at FF (``apb_pwdata[20]``)     +11.7 ps        +11.3 ps
+APB domain, hold at SS                          +40.5 ps        +40.5 ps
+core to APB, setup (bound 888.8 ps)             +666.8 ps       +666.8 ps
+APB to core, setup (bound 888.8 ps)             +558.9 ps       +558.9 ps
+flag or core reset into the level synchronizer  +746.0 ps       +700.0 ps
+echo into the core's copy synchronizer          none            +773.9 ps
+``u_regs.armed`` setup / hold                   +401.0 / +39.2  +372.0 / +52.1
+new core registers, worst setup / hold          none            +613.3 / +23.7
+new APB registers, worst setup / hold           none            +9,450 / +27.2
+==============================================  ==============  ==============
+
+The crossings have no hold check (set_false_path -hold between the clocks).
+
+Views and layout
+----------------
+
+The top's LEF of 1.1 is byte for byte release 1.0's, so the pins have not
+moved. The Liberty views have the same 731 arcs. Their tables and 95 pin
+capacitances differ slightly, because the views were extracted again: the
+largest change is 0.42 fF on ``seg_tdest[3]``, the others 0.06 fF or less,
+and the APB pins 0.015 fF or less. The constraints file has not changed. The
+slice's GDS and its LEF and Liberty views are those of release 1.0.
+
+``scripts/gds_xor.py`` on the two top GDS files (1.0 md5 ``43c38867...``,
+1.1 md5 ``88849806...``) finds 16 windows of 10 um that differ, all in
+columns 19 to 24 and rows 0 to 9 of the spine (``runs/eco-1.1-xor-windows.txt``).
+The script was seen to fail on a copy of the 1.0 GDS with one wire moved
+(``runs/gds-xor.rst``).
+
+Equivalence
+-----------
+
+Sign-off's ``equiv`` (final netlist against the synthesis of the 1.1 RTL) and
+``rtl`` (final netlist against the 1.1 RTL) passed in the whole run of
+``signoff/gazipur_osd_1_1.toml``. As a control, the project's own proof
+(``tools/equiv.py``, the slices as boxes, both clocks and both resets) of
+release 1.0's final netlist against the 1.1 RTL ended NOT-EQUIVALENT with a
+witness: the designs differ at ``apb_pready`` in frame 16, and the six new
+registers of the reference have no partner. The same proof of the 1.1 netlist
+against the 1.1 RTL was not finished: one earlier try without the resets ran
+out of its 654 s budget undecided.
+
+Not done
+--------
+
+* The hand-off views, SDC and flat timing of 1.1 were not written again.
+* The empty net ``_052876_`` is not swept.
