@@ -84,8 +84,13 @@ log_file: 'equiv.log'
     with open(os.path.join(work, "job.yaml"), "w") as target:
         target.write(job)
     result = subprocess.run([args.tool, "--config", "job.yaml"], cwd=work)
-    print(f"equiv: {args.tool} exit {result.returncode} (only 0 passes)")
-    sys.exit(0 if result.returncode == 0 else 1)
+    # eqcheck exits 0 for equivalent, 1 for a difference that it found, and
+    # 2 or more for no answer or a refused input. This script passes 0 and 1
+    # on and gives 2 for every other outcome, so that a control that must
+    # differ can't pass on a crash or an undecided proof.
+    verdict = {0: "equivalent", 1: "not equivalent"}.get(result.returncode, "no answer")
+    print(f"equiv: {args.tool} exit {result.returncode}: {verdict} (only 0 passes)")
+    sys.exit(result.returncode if result.returncode in (0, 1) else 2)
 
 
 if __name__ == "__main__":
