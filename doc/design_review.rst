@@ -198,14 +198,21 @@ synchronizer.
        shortest core reset, and the bridge then waited for an acknowledge
        forever.
      - moderate
-     - ``pclk`` is specified at 100 MHz. A test at the first stated limit,
-       30 ns, found a second fault: the bridge can see the shortest core
-       reset two ``pclk`` edges late, after the core has taken its next
-       write, which then lands behind a PSLVERR. That test fails at 22 and
-       30 ns and passes at 10, 15 and 20 ns, so the limit is now 20 ns, twice
-       the specified period.
-     - ``osd_apb_tb.sv`` (``pclk`` at 20 ns, reads and writes cut at every
-       phase; ``+pclk_limit_ns``)
+     - Release 1.0: ``pclk`` is specified at 100 MHz. A test at the first
+       stated limit, 30 ns, found a second fault: the bridge can see the
+       shortest core reset two ``pclk`` edges late, after the core has taken
+       its next write, which then lands behind a PSLVERR. That test fails at
+       22 and 30 ns and passes at 10, 15 and 20 ns, so release 1.0 was
+       limited to 20 ns. Release 1.1 fixes the cause: the core keeps the
+       reset level up for the APB side until a copy of it has come back from
+       the ``pclk`` domain, the register file takes no request meanwhile,
+       and the bridge ends with PSLVERR every access in which it saw the
+       level. No ``pclk`` limit beyond the 10 ns period remains (findings
+       E-1 to E-8 below).
+     - ``osd_apb_tb.sv`` of release 1.1 (``+test=limits`` at ``pclk`` of
+       10, 15, 20, 22, 30, 50, 100 and 1,000 ns, fails on release 1.0's RTL
+       at each), ``scripts/check_apb_limits.py``; release 1.0 only:
+       ``+pclk_limit_ns``
    * - C-3
      - Eight labels that each start 38 segments on one line in the same
        clocks need 304 beats of the one-beat-a-clock stream within about 38
@@ -310,3 +317,97 @@ code.
        Most of the top's remaining ones sit on short data paths between
        leaves.
      - top stage reports, ``runs/scan-by-leaf.rst``, ``make check-restitch``
+
+Release 1.1 changes ``osd_reset_ctrl``, ``osd_apb_bridge``, ``osd_regs`` and
+the top (``eco/release-1.1/rtl.patch``) to remove the ``pclk`` limit of
+finding C-2. The change was read against the requirements for faults at
+limits, errors and mode changes (scan shift, reset order, a stopped clock)
+and for new clock crossings, before the ECO was laid out. These are the
+findings and what became of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Case
+     - Severity
+     - Fix or ruling
+     - Covered by
+   * - E-1
+     - The first version sent the ``pclk`` domain's copy of the reset level
+       back to the core from the level synchronizer's last stage, while the
+       bridge's request was registered one ``pclk`` edge later. Where the two
+       reached the core in different ``clk`` cycles, the core could leave
+       its hold and take a request that the bridge was about to end with
+       PSLVERR.
+     - serious
+     - The copy is sent back from a ``pclk`` flop behind the bridge's own
+       registers (``apb_reset_echo``), so it never arrives ahead of the
+       request that it covers.
+     - ``+test=limits`` with ``+req_skew_ns`` up to 5 ns;
+       ``eco/release-1.1/bad/reset_copy_early.patch`` fails it
+   * - E-2
+     - In a four-state simulation from X, with the two resets pulsed
+       separately at power-up, the flag and its copy stay X, since each
+       side's value comes from the other's.
+     - minor
+     - Open. Silicon does not show it. The specification and the
+       integration guide say to assert both resets together at least once
+       in simulation; the top's bench starts with both asserted.
+     - none: a bench with separate pulses stays X by design of the test
+   * - E-3
+     - The new crossings (the flag into ``pclk``, the copy back into
+       ``clk``) were not declared in the sign-off configuration, and the
+       release 1.0 configuration could not judge the ECO's layout.
+     - moderate
+     - A configuration of release 1.1 of its own, with the same limits, the
+       crossings declared, the APB reset as their gate, and a ``[frozen]``
+       table against release 1.0's layout.
+     - sign-off's ``crossings`` and ``frozen`` checks
+   * - E-4
+     - The stated window in which an access may end with PSLVERR after a
+       core reset was too short when one reset follows another closely.
+     - moderate
+     - Measured by the limits test over all phases and periods: PSLVERR at
+       most 3.17 ``pclk`` cycles after the reset begins (4.99 close behind
+       another) and access setup up to 6.93 cycles after it ends. The
+       documents state 4 and 6, and 4 and 8 cycles. The bench also runs a
+       second access straight after each PSLVERR.
+     - ``+test=limits``
+   * - E-5
+     - The specification and the interface still gave release 1.0's
+       behaviour and its 20 ns limit.
+     - minor
+     - Rewritten first, before the RTL: the required behaviour, the
+       handshake and the bounds (*gazipur-osd* specification and interface
+       documents, section *Resets*).
+     - none needed
+   * - E-6
+     - The new synchronizer flops are scan flops on the chains, so a shift
+       passes through them.
+     - minor
+     - Kept, as release 1.0 kept its level synchronizer on a chain: in
+       ``shift`` both clocks run in phase from one source and each new flop
+       takes the chain's data from a flop of its own clock, so the shift
+       paths are timed like any other; in ``func`` ``scan_en`` is 0. The
+       new core flops are on chain 6 and the APB flops on chain 15, each in
+       the segment of its clock.
+     - ``scripts/check_scan_shift.py`` on the final netlists
+   * - E-7
+     - The first limits test left out cases that the required behaviour
+       names: both resets in either order and held, ``pclk`` stopped during
+       a core reset, a second access straight after a PSLVERR, random
+       phases.
+     - moderate
+     - Added to ``+test=limits``, with four more bad copies of the RTL that
+       it must catch.
+     - ``scripts/check_apb_limits.py`` (every period, and each bad copy)
+   * - E-8
+     - An ECO on a frozen release must not change the release's own
+       sources.
+     - moderate
+     - ``rtl/`` and ``tb/`` stay at release 1.0, which ``make`` rebuilds and
+       compares by digest; the change is a patch applied to a copy
+       (``make eco-sources``) and a script on the routed database.
+     - ``make base-top`` (digests of release 1.0's layout)
