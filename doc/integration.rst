@@ -26,8 +26,8 @@ Clocks
 Port       SDC clock     ``func``    ``shift``  Limit
 =========  ============  ==========  =========  ==================================
 ``clk``    ``core_clk``  888.8 ps    10 ns      1.125 GHz at most
-``pclk``   ``apb_clk``   10 ns       10 ns      period of 20 ns or less, in every
-                                                mode
+``pclk``   ``apb_clk``   10 ns       10 ns      period of 10 ns or more, with no
+                                                upper limit, in every mode
 =========  ============  ==========  =========  ==================================
 
 In ``func`` the two clocks are unrelated, and neither needs a phase or
@@ -46,13 +46,35 @@ Flat timing of both levels leaves 25.5 ps of setup at SS and 9.6 ps of hold
 at FF (the project's flat timing check in ``make signoff``, on the release
 layouts). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
 
-``pclk`` must not be slower than 20 ns (finding C-2 of the *Design review*).
-At 22 ns and slower the bridge can see the shortest core reset two ``pclk``
-edges late, after the core has taken its next write, and that write then
-lands although its access ends with PSLVERR. The bridge's unit testbench
-shows this with ``+pclk_limit_ns=22``. Note that no view carries this limit.
-The Liberty views give ``pclk`` only a minimum period (919.88 ps at SS), so
-the chip's clock plan must keep it.
+``pclk`` may run at any period from 10 ns up, at any phase against ``clk``,
+and may stop. Release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of
+the *Design review*): at 22 ns and slower its bridge could see the shortest
+core reset late, and a write then landed behind a PSLVERR. Release 1.1
+removes that limit (section `Resets`_). The Liberty views give ``pclk`` a
+minimum period of 919.88 ps at SS, but the constraints, and so the timing of
+the crossings, assume 10 ns: the chip's clock plan must not run ``pclk``
+faster than that.
+
+These signals cross between the two clocks:
+
+=====================================================  ==================  ==========================================
+Signal                                                 From, to            Through
+=====================================================  ==================  ==========================================
+``u_apb_bridge.req``, the bridge's request             ``pclk``, ``clk``   two flops (``u_regs``)
+``u_regs.bridge_ack``, the acknowledge                 ``clk``, ``pclk``   two flops (``u_apb_bridge``)
+``u_reset_ctrl.apb_reset_flag``, the core reset level  ``clk``, ``pclk``   two flops, ``u_reset_ctrl.u_core_reset_level``,
+                                                                           cleared by the APB reset
+``u_reset_ctrl.apb_reset_echo``, its copy (1.1)        ``pclk``, ``clk``   two flops, ``u_reset_ctrl.u_apb_reset_seen``
+the access (``write``, ``word``, ``wdata``)            ``pclk``, ``clk``   held still by the handshake, loaded on the
+                                                                           synchronized request
+the read data (``u_regs.bridge_rdata``)                ``clk``, ``pclk``   held still by the handshake, loaded on the
+                                                                           synchronized acknowledge
+=====================================================  ==================  ==========================================
+
+The constraints bound every path between the clocks to one core period
+(888.8 ps) with no hold check, the new ones of release 1.1 as the old, and
+sign-off's crossing check reads the same list
+(``signoff/gazipur_osd_1_1.toml``, ``[[crossing]]``).
 
 The block's own clock trees delay each edge before it reaches the
 registers. The port budgets count from the mean arrival at the registers
@@ -111,9 +133,20 @@ label sent meanwhile waits, so firmware needs no delay. ``pclk`` must run
 while ``presetn`` is asserted for the APB outputs to settle, and the bridge
 leaves reset on the second rising edge of ``pclk`` after ``presetn`` rises.
 
-A reset of one domain leaves the other running. APB accesses during a core
-reset, and for two or three ``pclk`` cycles after it, complete with PSLVERR
-and have no effect. During ``presetn`` no access completes. The
+A reset of one domain leaves the other running. For any ``pclk`` period from
+10 ns up, an APB access that overlaps a core reset, from its setup phase to
+its PREADY, either completes before the reset with OKAY and its effect, or
+ends with PSLVERR and has no effect. It ends at most four ``pclk`` cycles
+after the core reset begins, or after its setup phase if that is later (six
+when the reset begins less than eight cycles after an earlier one ended). An
+access whose setup phase begins up to four ``pclk`` cycles after the core
+reset ends (eight after a reset close behind another) may also end with
+PSLVERR, and then has no effect either. No access hangs. During ``presetn``
+no access completes. The core leaves reset without ``pclk``: a stopped
+``pclk``, or ``presetn`` held low, never holds the video path or the lanes
+in reset. In a four-state simulation from X, assert both resets together at
+least once at power-up: with separate pulses the reset level's flag and its
+copy stay X, which silicon does not show. The
 specification gives the full table (*gazipur-osd specification*, section
 *Resets*).
 
@@ -818,8 +851,9 @@ Limits of use
 The block meets its specification with the following limits, which the chip
 team must keep or accept:
 
-* ``pclk`` must not be slower than 20 ns (section `Clocks`_, finding C-2 of
-  the *Design review*).
+* ``pclk`` must not be faster than 10 ns (section `Clocks`_). Release 1.0's
+  upper limit of 20 ns (finding C-2 of the *Design review*) is gone in
+  release 1.1.
 * Eight labels that each start 38 segments on the same line, in the same
   clocks, miss the line bound at any depth of the lane's buffer (finding C-3).
   They need 304 beats of the one-beat-a-clock stream within about 38 clocks,
