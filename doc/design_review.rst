@@ -400,8 +400,11 @@ findings and what became of each.
        a core reset, a second access straight after a PSLVERR, random
        phases.
      - moderate
-     - Added to ``+test=limits``, with four more bad copies of the RTL that
-       it must catch.
+     - Added to ``+test=limits``, with five bad copies of the RTL that it
+       must catch (``eco/release-1.1/bad``). Later, for sign-off's surviving
+       mutant 97 (the bridge never holding a level it saw): a model of the
+       bridge's rule for the level, checked at every PREADY, and accesses
+       set up at each ``pclk`` edge while the level falls.
      - ``scripts/check_apb_limits.py`` (every period, and each bad copy)
    * - E-8
      - An ECO on a frozen release must not change the release's own

@@ -1,3 +1,177 @@
+--- a/tb/osd_tb.sv
++++ b/tb/osd_tb.sv
+@@ -36,6 +36,7 @@
+ 
+   // clocks and resets
+   real clock_ns = 0.888;
++  real pclk_ns = 10.0;
+   logic clk = 1'b0;
+   logic pclk = 1'b0;
+   logic rst_n = 1'b0;
+@@ -197,12 +198,23 @@
+     return random_state;
+   endfunction
+ 
+-  // The half period is rounded to the 1 ps precision.
++  // Half periods are rounded to the 1 ps precision.
++  function automatic real rounded_period(input real requested);
++    return 2.0 * $rtoi(requested * 500.0 + 0.5) / 1000.0;
++  endfunction
++
+   function automatic real core_period();
+     real requested;
+     requested = 0.8888;
+     void'($value$plusargs("period_ns=%f", requested));
+-    return 2.0 * $rtoi(requested * 500.0 + 0.5) / 1000.0;
++    return rounded_period(requested);
++  endfunction
++
++  function automatic real apb_period();
++    real requested;
++    requested = 10.0;
++    void'($value$plusargs("pclk_ns=%f", requested));
++    return rounded_period(requested);
+   endfunction
+ 
+   // clocks
+@@ -211,10 +223,11 @@
+     forever #(clock_ns / 2.0) clk = ~clk;
+   end
+ 
+-  // pclk runs at 10 ns with its own phase
++  // pclk at +pclk_ns with its own phase
+   initial begin
++    pclk_ns = apb_period();
+     #3.71;
+-    forever #5.0 pclk = ~pclk;
++    forever #(pclk_ns / 2.0) pclk = ~pclk;
+   end
+ 
+   initial begin
+@@ -282,6 +295,12 @@
+     if (idle_watch && {apb_prdata, apb_pready, apb_pslverr} !== idle_apb_outputs)
+       complain("an APB output moved during the idle window");
+ 
++  // last rise of PREADY
++  real ready_ns = 0.0;
++
++  always @(posedge apb_pready)
++    ready_ns = $realtime;
++
+   // Test steps live in a class so that Verilator compiles each one once
+   // instead of inlining it at every call.
+   class osd_tb_test;
+@@ -1516,6 +1535,91 @@
+     endtask
+ 
+     // ------------------------------------------------------------------
++    // slow_pclk: core resets across APB writes at any pclk period
++
++    // A write to BOX_GLYPH_1 meets a one-clock rst_n pulse the given number of
++    // pclk periods after its setup phase begins, and a write to BOX_PANEL_1
++    // follows at once. Each must end with OKAY, having landed before the reset
++    // cleared it, or with PSLVERR and no effect, so BOX_GLYPH_1 reads 0. A
++    // write cut before its request reached the core can only end with PSLVERR.
++    // PSLVERR must come within four pclk cycles of the reset, plus the three
++    // clocks that the core takes to raise its reset level.
++    task cut_write(input real periods, input string phase, input bit before_request, input logic [31:0] data);
++      logic [11:0] address;
++      logic [31:0] read_data;
++      logic slave_error;
++      logic aborted;
++      logic [31:0] next_expected;
++      logic next_error;
++      logic [31:0] value;
++      real setup_ns;
++      real reset_ns;
++      address = box_reg_addr(1, GLYPH);
++      fork
++        apb_raw(1'b1, address, data, read_data, slave_error, aborted);
++        begin
++          wait_new_access(1'b0);
++          setup_ns = $realtime;
++          #(periods * pclk_ns);
++          core_reset_fall();
++          reset_ns = $realtime;
++          core_reset_rise(1);
++        end
++      join
++      if (aborted) begin
++        complain($sformatf("rst_n %s: the write did not complete", phase));
++      end else begin
++        $display("slow_pclk: rst_n %s, %0.2f periods into the write: %s, reset to PREADY %0.2f periods",
++                 phase, (reset_ns - setup_ns) / pclk_ns, choose(slave_error, "PSLVERR", "OKAY"),
++                 (ready_ns - reset_ns) / pclk_ns);
++        if (!slave_error && before_request)
++          complain($sformatf("rst_n %s: the write ended with OKAY", phase));
++        if (slave_error && ready_ns > reset_ns + 4.0 * pclk_ns + 3.0 * clock_ns)
++          complain($sformatf("rst_n %s: PSLVERR came %0.2f pclk periods after the reset", phase,
++                             (ready_ns - reset_ns) / pclk_ns));
++      end
++
++      write_across_core_reset(box_reg_addr(1, PANEL), ~data, next_expected, next_error);
++      reg_read(address, value);
++      if (value !== '0)
++        complain($sformatf("rst_n %s: BOX_GLYPH_1 reads %s after %s", phase, hex(value),
++                           choose(slave_error, "PSLVERR", "OKAY")));
++      u_score.note_write(address, value);
++      reg_expect(box_reg_addr(1, PANEL), next_expected);
++    endtask
++
++    // Few accesses, since each takes seven pclk cycles. The reset phases are
++    // named for a slow pclk, where the core answers within a cycle.
++    task test_slow_pclk();
++      watchdog_us = 50.0 + 0.5 * pclk_ns;
++      $display("slow_pclk: pclk %0.1f ns", pclk_ns);
++      start_up();
++
++      send_label(0);
++      wait_lanes_idle();
++      expect_error('0);
++      take_image(0);
++      check_boxes('{0}, 1);
++
++      // the request rises 2.5 periods into the write, PREADY 5.5
++      cut_write(0.2, "in the setup phase", 1, 32'h1234_5678);
++      cut_write(2.3, "before the request", 1, 32'h2345_6789);
++      cut_write(2.5, "as the request is raised", 0, 32'h3456_789A);
++      cut_write(3.0, "while the bridge waits", 0, 32'h0567_89AB);
++      cut_write(5.0, "before PREADY", 0, 32'h1678_9ABC);
++      cut_write(5.7, "after PREADY", 0, 32'h2789_ABCD);
++
++      // back to normal
++      reg_write(box_reg_addr(17, POS), box_position(96, 200));
++      reg_expect(box_reg_addr(17, POS), box_position(96, 200));
++      send_label(2);
++      wait_lanes_idle();
++      expect_error('0);
++      take_image(2);
++      check_boxes('{0, 2}, 2);
++    endtask
++
++    // ------------------------------------------------------------------
+     // backpressure: gaps and stalls on every port
+ 
+     task test_backpressure();
+@@ -1733,7 +1837,10 @@
+     void'($value$plusargs("test=%s", test_name));
+     void'($value$plusargs("seed=%d", seed));
+     clock_ns = core_period();
++    pclk_ns = apb_period();
+     $display("test %s, seed %0d, core clock %0.4f ns", test_name, seed, clock_ns);
++    if (pclk_ns < 10.0)
++      complain($sformatf("pclk period of %0.3f ns, the interface allows 10 ns and up", pclk_ns));
+ 
+     u_cases.load();
+     if (u_cases.errors == 0) begin
+@@ -1752,6 +1859,7 @@
+       "workload": test.test_workload();
+       "idle": test.test_idle();
+       "short_edges": test.test_short_edges();
++      "slow_pclk": test.test_slow_pclk();
+       default: complain($sformatf("unknown test %s", test_name));
+     endcase
+     repeat (20) @(negedge clk);
 --- a/tb/unit/osd_apb_tb.sv
 +++ b/tb/unit/osd_apb_tb.sv
 @@ -20,10 +20,16 @@
@@ -102,7 +276,40 @@
  
    always @(negedge presetn) begin
      presetn_falls++;
-@@ -223,6 +261,7 @@
+@@ -208,6 +246,32 @@
+     apb_penable = 1'b0;
+   end
+ 
++  // The bridge's rule for the core reset level (doc/spec.rst, Resets): it ends
++  // with PSLVERR every access in which it saw the level, at any pclk edge from
++  // the setup phase on, even if the level has fallen by the access phase. A
++  // model from the ports and the level: psel_seen is PSEL at the last edge,
++  // level_seen that the access under way has seen the level at an edge, and
++  // level_at_ready what the bridge had seen before the edge that raised PREADY.
++  logic psel_seen = 1'b0;
++  logic level_seen = 1'b0;
++  logic level_at_ready = 1'b0;
++  logic level_up_at_ready = 1'b0;
++  int   level_rule_misses = 0;
++
++  always @(posedge pclk) begin
++    if (!apb_rst_n) begin
++      psel_seen <= 1'b0;
++      level_seen <= 1'b0;
++      level_at_ready <= 1'b0;
++      level_up_at_ready <= 1'b0;
++    end else begin
++      level_at_ready <= apb_core_reset || level_seen;
++      level_up_at_ready <= apb_core_reset;
++      level_seen <= psel_seen && (apb_core_reset || level_seen) && !apb_pready;
++      psel_seen <= apb_psel;
++    end
++  end
++
+   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                             output logic [31:0] rdata, output bit slverr, output bit done);
+     int waited;
+@@ -223,6 +287,7 @@
      if (!presetn)
        return;
      falls = presetn_falls;
@@ -110,15 +317,21 @@
      apb_psel = 1'b1;
      apb_penable = 1'b0;
      apb_pwrite = write;
-@@ -239,6 +278,7 @@
+@@ -239,8 +304,13 @@
        if (presetn_falls != falls)
          return;
        if (apb_pready) begin
 +        ready_time = $realtime;
          rdata = apb_prdata;
          slverr = apb_pslverr;
++        if (level_at_ready && !slverr) begin
++          level_rule_misses++;
++          fail($sformatf("access to %h ended OKAY after the bridge had seen the core reset level", addr));
++        end
          @(posedge pclk);
-@@ -777,8 +817,491 @@
+         done = presetn_falls == falls && presetn;
+         break;
+@@ -777,8 +847,548 @@
      clk_half = CLK_HALF;
    endtask
  
@@ -587,6 +800,62 @@
 +    end
 +  endtask
 +
++  // After the shortest core reset, an access set up at each pclk edge from the
++  // rise of the reset level on the APB side until well after it has fallen,
++  // so that some set-up phase sees the level and its access phase does not:
++  // each access that saw the level must end with PSLVERR (the model above)
++  // and leave the register as the reset left it, the others end with OKAY
++  // and their effect.
++  task automatic limits_level_fall(input real period);
++    logic [31:0] rdata;
++    bit          slverr;
++    bit          done;
++    logic [31:0] check_data;
++    bit          check_slverr;
++    bit          check_done;
++    logic [29:0] value;
++    int          box;
++    int          errors;
++    int          fallen;
++    int          failures_before;
++    $display("test accesses set up while the reset level falls at %0.1f ns", period);
++    errors = 0;
++    fallen = 0;
++    failures_before = failures;
++    for (int k = 0; k < 12; k++) begin
++      for (int write = 0; write < 2; write++) begin
++        // a broken bridge can hang every access, for 2,000 pclk cycles each
++        if (failures > failures_before + 1)
++          continue;
++        box = (k + 9 * write) % 18;
++        value = 30'h0600_0000 + 30'(16 * k + write);
++        write_ok(box_addr(box, 2), {2'b0, value});
++        @(posedge pclk);
++        #0.2;
++        rst_n = 1'b0;
++        #(0.5 * CLK_PERIOD);
++        rst_n = 1'b1;
++        @(posedge apb_core_reset);
++        repeat (k) @(posedge pclk);
++        apb_access(write, box_addr(box, 2), {2'b0, ~value}, rdata, slverr, done);
++        if (!done)
++          fail($sformatf("level fall, %0d edges: access did not end", k));
++        errors += slverr;
++        fallen += slverr && !level_up_at_ready;
++        settle();
++        apb_access(0, box_addr(box, 2), 0, check_data, check_slverr, check_done);
++        if (!check_done || check_slverr)
++          fail($sformatf("level fall, %0d edges: read back: done %b PSLVERR %b", k, check_done, check_slverr));
++        else if (check_data !== ((write && !slverr) ? {2'b0, ~value} : 32'h0))
++          fail($sformatf("level fall, %0d edges: %s ended with PSLVERR %b, register reads %h",
++                         k, write ? "write" : "read", slverr, check_data));
++        if (!write && !slverr && rdata !== 32'h0)
++          fail($sformatf("level fall, %0d edges: read after the reset gave %h", k, rdata));
++      end
++    end
++    $display("  %0d of 24 ended with PSLVERR, %0d of them after the level had fallen", errors, fallen);
++  endtask
++
 +  task automatic test_limits();
 +    real period;
 +    period = 10.0;
@@ -596,6 +865,7 @@
 +    #(3.0 * period);
 +    read_check(ADDR_ID, 32'h4F53_4401);
 +    limits_cuts(period);
++    limits_level_fall(period);
 +    limits_reset_order(period);
 +    limits_pclk_stop(period);
 +    read_check(ADDR_ID, 32'h4F53_4401);
@@ -610,7 +880,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -787,6 +1310,9 @@
+@@ -787,6 +1397,9 @@
      #17.3;
      rst_n = 1'b1;
      settle();
@@ -620,7 +890,7 @@
      test_registers();
      test_error_flags();
      test_lane_cycles();
-@@ -800,6 +1326,7 @@
+@@ -800,6 +1413,7 @@
      test_slow_core_clock(5.0);
      test_slow_core_clock(12.5);
      read_check(ADDR_ID, 32'h4F53_4401);
@@ -628,7 +898,7 @@
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -808,7 +1335,10 @@
+@@ -808,7 +1422,10 @@
    end
  
    initial begin
@@ -640,177 +910,3 @@
      $display("BENCH FAIL: watchdog");
      $finish;
    end
---- a/tb/osd_tb.sv
-+++ b/tb/osd_tb.sv
-@@ -36,6 +36,7 @@
- 
-   // clocks and resets
-   real clock_ns = 0.888;
-+  real pclk_ns = 10.0;
-   logic clk = 1'b0;
-   logic pclk = 1'b0;
-   logic rst_n = 1'b0;
-@@ -197,12 +198,23 @@
-     return random_state;
-   endfunction
- 
--  // The half period is rounded to the 1 ps precision.
-+  // Half periods are rounded to the 1 ps precision.
-+  function automatic real rounded_period(input real requested);
-+    return 2.0 * $rtoi(requested * 500.0 + 0.5) / 1000.0;
-+  endfunction
-+
-   function automatic real core_period();
-     real requested;
-     requested = 0.8888;
-     void'($value$plusargs("period_ns=%f", requested));
--    return 2.0 * $rtoi(requested * 500.0 + 0.5) / 1000.0;
-+    return rounded_period(requested);
-+  endfunction
-+
-+  function automatic real apb_period();
-+    real requested;
-+    requested = 10.0;
-+    void'($value$plusargs("pclk_ns=%f", requested));
-+    return rounded_period(requested);
-   endfunction
- 
-   // clocks
-@@ -211,10 +223,11 @@
-     forever #(clock_ns / 2.0) clk = ~clk;
-   end
- 
--  // pclk runs at 10 ns with its own phase
-+  // pclk at +pclk_ns with its own phase
-   initial begin
-+    pclk_ns = apb_period();
-     #3.71;
--    forever #5.0 pclk = ~pclk;
-+    forever #(pclk_ns / 2.0) pclk = ~pclk;
-   end
- 
-   initial begin
-@@ -282,6 +295,12 @@
-     if (idle_watch && {apb_prdata, apb_pready, apb_pslverr} !== idle_apb_outputs)
-       complain("an APB output moved during the idle window");
- 
-+  // last rise of PREADY
-+  real ready_ns = 0.0;
-+
-+  always @(posedge apb_pready)
-+    ready_ns = $realtime;
-+
-   // Test steps live in a class so that Verilator compiles each one once
-   // instead of inlining it at every call.
-   class osd_tb_test;
-@@ -1516,6 +1535,91 @@
-     endtask
- 
-     // ------------------------------------------------------------------
-+    // slow_pclk: core resets across APB writes at any pclk period
-+
-+    // A write to BOX_GLYPH_1 meets a one-clock rst_n pulse the given number of
-+    // pclk periods after its setup phase begins, and a write to BOX_PANEL_1
-+    // follows at once. Each must end with OKAY, having landed before the reset
-+    // cleared it, or with PSLVERR and no effect, so BOX_GLYPH_1 reads 0. A
-+    // write cut before its request reached the core can only end with PSLVERR.
-+    // PSLVERR must come within four pclk cycles of the reset, plus the three
-+    // clocks that the core takes to raise its reset level.
-+    task cut_write(input real periods, input string phase, input bit before_request, input logic [31:0] data);
-+      logic [11:0] address;
-+      logic [31:0] read_data;
-+      logic slave_error;
-+      logic aborted;
-+      logic [31:0] next_expected;
-+      logic next_error;
-+      logic [31:0] value;
-+      real setup_ns;
-+      real reset_ns;
-+      address = box_reg_addr(1, GLYPH);
-+      fork
-+        apb_raw(1'b1, address, data, read_data, slave_error, aborted);
-+        begin
-+          wait_new_access(1'b0);
-+          setup_ns = $realtime;
-+          #(periods * pclk_ns);
-+          core_reset_fall();
-+          reset_ns = $realtime;
-+          core_reset_rise(1);
-+        end
-+      join
-+      if (aborted) begin
-+        complain($sformatf("rst_n %s: the write did not complete", phase));
-+      end else begin
-+        $display("slow_pclk: rst_n %s, %0.2f periods into the write: %s, reset to PREADY %0.2f periods",
-+                 phase, (reset_ns - setup_ns) / pclk_ns, choose(slave_error, "PSLVERR", "OKAY"),
-+                 (ready_ns - reset_ns) / pclk_ns);
-+        if (!slave_error && before_request)
-+          complain($sformatf("rst_n %s: the write ended with OKAY", phase));
-+        if (slave_error && ready_ns > reset_ns + 4.0 * pclk_ns + 3.0 * clock_ns)
-+          complain($sformatf("rst_n %s: PSLVERR came %0.2f pclk periods after the reset", phase,
-+                             (ready_ns - reset_ns) / pclk_ns));
-+      end
-+
-+      write_across_core_reset(box_reg_addr(1, PANEL), ~data, next_expected, next_error);
-+      reg_read(address, value);
-+      if (value !== '0)
-+        complain($sformatf("rst_n %s: BOX_GLYPH_1 reads %s after %s", phase, hex(value),
-+                           choose(slave_error, "PSLVERR", "OKAY")));
-+      u_score.note_write(address, value);
-+      reg_expect(box_reg_addr(1, PANEL), next_expected);
-+    endtask
-+
-+    // Few accesses, since each takes seven pclk cycles. The reset phases are
-+    // named for a slow pclk, where the core answers within a cycle.
-+    task test_slow_pclk();
-+      watchdog_us = 50.0 + 0.5 * pclk_ns;
-+      $display("slow_pclk: pclk %0.1f ns", pclk_ns);
-+      start_up();
-+
-+      send_label(0);
-+      wait_lanes_idle();
-+      expect_error('0);
-+      take_image(0);
-+      check_boxes('{0}, 1);
-+
-+      // the request rises 2.5 periods into the write, PREADY 5.5
-+      cut_write(0.2, "in the setup phase", 1, 32'h1234_5678);
-+      cut_write(2.3, "before the request", 1, 32'h2345_6789);
-+      cut_write(2.5, "as the request is raised", 0, 32'h3456_789A);
-+      cut_write(3.0, "while the bridge waits", 0, 32'h0567_89AB);
-+      cut_write(5.0, "before PREADY", 0, 32'h1678_9ABC);
-+      cut_write(5.7, "after PREADY", 0, 32'h2789_ABCD);
-+
-+      // back to normal
-+      reg_write(box_reg_addr(17, POS), box_position(96, 200));
-+      reg_expect(box_reg_addr(17, POS), box_position(96, 200));
-+      send_label(2);
-+      wait_lanes_idle();
-+      expect_error('0);
-+      take_image(2);
-+      check_boxes('{0, 2}, 2);
-+    endtask
-+
-+    // ------------------------------------------------------------------
-     // backpressure: gaps and stalls on every port
- 
-     task test_backpressure();
-@@ -1733,7 +1837,10 @@
-     void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
-     clock_ns = core_period();
-+    pclk_ns = apb_period();
-     $display("test %s, seed %0d, core clock %0.4f ns", test_name, seed, clock_ns);
-+    if (pclk_ns < 10.0)
-+      complain($sformatf("pclk period of %0.3f ns, the interface allows 10 ns and up", pclk_ns));
- 
-     u_cases.load();
-     if (u_cases.errors == 0) begin
-@@ -1752,6 +1859,7 @@
-       "workload": test.test_workload();
-       "idle": test.test_idle();
-       "short_edges": test.test_short_edges();
-+      "slow_pclk": test.test_slow_pclk();
-       default: complain($sformatf("unknown test %s", test_name));
-     endcase
-     repeat (20) @(negedge clk);
