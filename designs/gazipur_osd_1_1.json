@@ -58,7 +58,8 @@
       "+test=workload",
       "+test=idle",
       "+test=short_edges",
-      "+test=slow_pclk +pclk_ns=1000"
+      "+test=slow_pclk +pclk_ns=1000",
+      "+test=level_fall +pclk_ns=22"
     ]
   },
   "spec": "doc/spec.rst",

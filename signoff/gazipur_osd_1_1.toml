@@ -21,17 +21,6 @@ except = ["u_reset_ctrl.apb_reset_flag$_DFF_P_", "u_reset_ctrl.apb_reset_pend$_D
   "u_apb_bridge.cut$_DFF_P_", "u_reset_ctrl.apb_reset_echo$_DFF_P_", "_087862_"]
 reason = "the release 1.1 fix of the core reset's crossing adds six registers on existing clock leaves and replaces the inverter before the level synchronizer's second stage"
 
-# The APB bridge's unit bench (patched copy, eco/release-1.1/tb.patch): its
-# limits test at a pclk of 22 ns cuts the shortest core reset into every phase
-# of reads and writes and checks the bridge's rule for the reset level
-# (doc/spec.rst, Resets); its default run checks the registers, flags and
-# the other resets. scripts/check_apb_limits.py runs every period in CI.
-[[extra_bench]]
-top = "osd_apb_tb"
-files = ["build/eco_1_1/src/tb/unit/osd_apb_tb.sv"]
-plusargs = ["+test=limits +pclk_ns=22", "+seed=1"]
-timescale = "1ns/1ps"
-
 [[macro]]
 name = "osd_slice"
 lef = "build/osd_slice/abstract/osd_slice.lef"

@@ -48,7 +48,92 @@
    end
  
    initial begin
-@@ -282,6 +295,12 @@
+@@ -226,6 +239,84 @@
+   end
+ 
+   // ------------------------------------------------------------------
++  // reset level model
++
++  // The core reset as the bridge sees it, modelled from the ports: the core
++  // reset synchronizer and its 40-clock stretch, the flag and its pending
++  // rise, the level's two pclk flops, the echo and its two clk flops back
++  // (doc/spec.rst, Resets). An access that saw the level at a pclk edge from
++  // its setup phase on must end with PSLVERR, and any other with OKAY.
++  // Checked at each PREADY while level_model_on is set.
++  logic [1:0] model_core_sync = '0;
++  logic [5:0] model_stretch = '0;
++  logic       model_core_reset = 1'b1;
++  logic       model_flag = 1'b0;
++  logic       model_pend = 1'b0;
++  logic [1:0] model_seen = '0;
++  logic [1:0] model_apb_sync = '0;
++  logic [1:0] model_level = '0;
++  logic       model_echo = 1'b0;
++  logic       model_psel = 1'b0;
++  logic       model_cut = 1'b0;
++  logic       model_error_due = 1'b0;
++  bit         level_model_on = 1'b0;
++  int         level_model_checks = 0;
++
++  always @(posedge clk or negedge rst_n) begin
++    if (!rst_n)
++      model_core_sync <= '0;
++    else
++      model_core_sync <= {model_core_sync[0], 1'b1};
++  end
++
++  always @(posedge clk) begin
++    if (!model_core_sync[1]) begin
++      model_stretch <= '0;
++      model_core_reset <= 1'b1;
++    end else if (model_core_reset) begin
++      model_stretch <= model_stretch + 6'd1;
++      model_core_reset <= model_stretch != 6'd39;
++    end
++    model_flag <= (model_flag && model_core_reset)
++        || (!model_seen[1] && (model_flag || model_pend || model_core_reset));
++    model_pend <= model_seen[1] && (model_pend || (model_core_reset && !model_flag));
++    model_seen <= {model_seen[0], model_echo};
++  end
++
++  always @(posedge pclk or negedge presetn) begin
++    if (!presetn)
++      model_apb_sync <= '0;
++    else
++      model_apb_sync <= {model_apb_sync[0], 1'b1};
++  end
++
++  always @(posedge pclk) begin
++    if (!model_apb_sync[1]) begin
++      model_level <= '0;
++      model_echo <= 1'b0;
++      model_psel <= 1'b0;
++      model_cut <= 1'b0;
++      model_error_due <= 1'b0;
++    end else begin
++      model_level <= {model_level[0], model_flag};
++      model_echo <= model_level[1];
++      model_psel <= apb_psel;
++      model_cut <= model_psel && (model_level[1] || model_cut) && !apb_pready;
++      model_error_due <= model_level[1] || model_cut;
++    end
++  end
++
++  always @(negedge pclk) begin
++    if (level_model_on && apb_psel === 1'b1 && apb_pready === 1'b1) begin
++      level_model_checks++;
++      if (apb_pslverr !== model_error_due)
++        complain($sformatf("APB %s at 0x%03h ended with %s, the reset level model gives %s",
++                           choose(apb_pwrite, "write", "read"), apb_paddr, choose(apb_pslverr, "PSLVERR", "OKAY"),
++                           choose(model_error_due, "PSLVERR", "OKAY")));
++    end
++  end
++
++  // ------------------------------------------------------------------
+   // reporting
+ 
+   function automatic void complain(input string message);
+@@ -282,6 +373,12 @@
      if (idle_watch && {apb_prdata, apb_pready, apb_pslverr} !== idle_apb_outputs)
        complain("an APB output moved during the idle window");
  
@@ -61,7 +146,7 @@
    // Test steps live in a class so that Verilator compiles each one once
    // instead of inlining it at every call.
    class osd_tb_test;
-@@ -1516,6 +1535,91 @@
+@@ -1516,6 +1613,132 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -118,12 +203,53 @@
 +      reg_expect(box_reg_addr(1, PANEL), next_expected);
 +    endtask
 +
++    // level_fall: after the shortest core reset, a write set up at each pclk
++    // cycle while the reset level rises and falls on the APB side, so that
++    // one sees the level in its setup phase only. Each PREADY is checked
++    // against the reset level model, and each write must have landed after
++    // OKAY and left BOX_GLYPH_1 at its reset value 0 after PSLVERR.
++    task test_level_fall();
++      logic [11:0] address;
++      logic [31:0] read_data;
++      logic [31:0] data;
++      logic [31:0] value;
++      logic slave_error;
++      logic aborted;
++      int errors_seen;
++      $display("level_fall: pclk %0.1f ns", pclk_ns);
++      start_up();
++      level_model_on = 1'b1;
++      address = box_reg_addr(1, GLYPH);
++      errors_seen = 0;
++      for (int cycles = 0; cycles < 12; cycles++) begin
++        data = 32'h0700_0000 + 32'(cycles);
++        core_reset_fall();
++        core_reset_rise(1);
++        repeat (cycles) @(negedge pclk);
++        apb_raw(1'b1, address, data, read_data, slave_error, aborted);
++        if (aborted)
++          complain($sformatf("level_fall: the write %0d cycles after the reset did not complete", cycles));
++        errors_seen += slave_error;
++        wait_core_ready();
++        reg_read(address, value);
++        if (value !== (slave_error ? 32'h0 : data))
++          complain($sformatf("level_fall: BOX_GLYPH_1 reads %s after %s", hex(value),
++                             choose(slave_error, "PSLVERR", "OKAY")));
++        u_score.note_write(address, value);
++      end
++      $display("level_fall: %0d of 12 writes ended with PSLVERR; %0d PREADYs matched the reset level model",
++               errors_seen, level_model_checks);
++      if (level_model_checks == 0)
++        complain("level_fall: no PREADY was checked against the model");
++    endtask
++
 +    // Few accesses, since each takes seven pclk cycles. The reset phases are
 +    // named for a slow pclk, where the core answers within a cycle.
 +    task test_slow_pclk();
 +      watchdog_us = 50.0 + 0.5 * pclk_ns;
 +      $display("slow_pclk: pclk %0.1f ns", pclk_ns);
 +      start_up();
++      level_model_on = 1'b1;
 +
 +      send_label(0);
 +      wait_lanes_idle();
@@ -153,7 +279,7 @@
      // backpressure: gaps and stalls on every port
  
      task test_backpressure();
-@@ -1733,7 +1837,10 @@
+@@ -1733,7 +1956,10 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      clock_ns = core_period();
@@ -164,11 +290,12 @@
  
      u_cases.load();
      if (u_cases.errors == 0) begin
-@@ -1752,6 +1859,7 @@
+@@ -1752,6 +1978,8 @@
        "workload": test.test_workload();
        "idle": test.test_idle();
        "short_edges": test.test_short_edges();
 +      "slow_pclk": test.test_slow_pclk();
++      "level_fall": test.test_level_fall();
        default: complain($sformatf("unknown test %s", test_name));
      endcase
      repeat (20) @(negedge clk);
@@ -331,7 +458,7 @@
          @(posedge pclk);
          done = presetn_falls == falls && presetn;
          break;
-@@ -777,8 +847,548 @@
+@@ -777,8 +847,555 @@
      clk_half = CLK_HALF;
    endtask
  
@@ -835,7 +962,14 @@
 +        rst_n = 1'b0;
 +        #(0.5 * CLK_PERIOD);
 +        rst_n = 1'b1;
-+        @(posedge apb_core_reset);
++        // release 1.0's level can miss a short reset altogether
++        fork : wait_level
++          @(posedge apb_core_reset);
++          #(20.0 * period);
++        join_any
++        disable wait_level;
++        if (apb_core_reset !== 1'b1)
++          fail($sformatf("level fall, %0d edges: the core reset did not reach the APB side within 20 cycles", k));
 +        repeat (k) @(posedge pclk);
 +        apb_access(write, box_addr(box, 2), {2'b0, ~value}, rdata, slverr, done);
 +        if (!done)
@@ -880,7 +1014,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      void'($urandom(seed));
-@@ -787,6 +1397,9 @@
+@@ -787,6 +1404,9 @@
      #17.3;
      rst_n = 1'b1;
      settle();
@@ -890,7 +1024,7 @@
      test_registers();
      test_error_flags();
      test_lane_cycles();
-@@ -800,6 +1413,7 @@
+@@ -800,6 +1420,7 @@
      test_slow_core_clock(5.0);
      test_slow_core_clock(12.5);
      read_check(ADDR_ID, 32'h4F53_4401);
@@ -898,7 +1032,7 @@
      if (failures == 0)
        $display("BENCH PASS");
      else
-@@ -808,7 +1422,10 @@
+@@ -808,7 +1429,10 @@
    end
  
    initial begin
