@@ -67,15 +67,16 @@ def read(path):
         name, argument, attributes, children = group
         if name in ("pin", "bus"):
             pins[argument] = (attributes.get("direction", ""), float(attributes.get("capacitance", "0") or 0))
+            seen = {}
             for child in children:
                 if child[0] == "timing":
                     attrs = child[2]
                     key = (argument, attrs.get("related_pin", ""), attrs.get("timing_type", "combinational"),
-                           attrs.get("timing_sense", ""))
-                    values = []
-                    for table in child[3]:
-                        values += numbers(" ".join(table[2].get("values", [])))
-                    arcs[key] = values
+                           attrs.get("timing_sense", ""), attrs.get("sdf_cond", attrs.get("when", "")))
+                    # a pin can carry several arcs alike, told apart only by their order
+                    seen[key] = seen.get(key, 0) + 1
+                    key = key + (seen[key],)
+                    arcs[key] = {table[0]: numbers(" ".join(table[2].get("values", []))) for table in child[3]}
         for child in children:
             if child[0] not in ("timing",):
                 walk(child)
@@ -108,16 +109,23 @@ def main():
     for change, pin in moved[:args.show]:
         print(f"   {pin}: {pins_a[pin][1]:g} -> {pins_b[pin][1]:g} ({change:.4g})")
     changed = []
+    reshaped = []
     for key in set(arcs_a) & set(arcs_b):
         a, b = arcs_a[key], arcs_b[key]
-        if len(a) != len(b):
-            changed.append((float("inf"), key))
-        elif a != b:
-            changed.append((max(abs(x - y) for x, y in zip(a, b)), key))
+        if set(a) != set(b) or any(len(a[name]) != len(b[name]) for name in a):
+            reshaped.append(key)
+            continue
+        change = max((abs(x - y) for name in a for x, y in zip(a[name], b[name])), default=0.0)
+        if change:
+            changed.append((change, key))
     changed.sort(reverse=True)
-    print(f"arcs whose tables differ: {len(changed)}")
+    print(f"arcs whose tables differ: {len(changed)}, by more than 1 ps: "
+          f"{sum(change > 1.0 for change, _ in changed)}, by more than 2 ps: {sum(change > 2.0 for change, _ in changed)}")
     for change, key in changed[:args.show]:
         print(f"   {key}: largest change {change:.4g}")
+    print(f"arcs whose tables differ in kind or size: {len(reshaped)}")
+    for key in sorted(reshaped)[:args.show]:
+        print("  ", key, sorted(arcs_a[key]), sorted(arcs_b[key]))
     return 0
 
 
