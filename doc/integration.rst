@@ -308,8 +308,10 @@ Scan and test
 
 The block has 16 scan chains. Chain i (i = 0 to 15) enters at ``scan_in[i]``,
 runs through chain i mod 2 of slice i / 2 (3,573 flops) and then through 989
-or 990 of the top's flops, and leaves at ``scan_out[i]``. Every chain holds
-4,562 or 4,563 flops, 73,003 in all. ``scan_en`` = 1 shifts every chain. It
+to 993 of the top's flops, and leaves at ``scan_out[i]``. The chains hold
+4,562 to 4,566 flops, 73,009 in all. Release 1.1 added four core flops to
+chain 6 (4,566) and two APB flops to chain 15 (4,564), each in the segment
+of its clock; every other chain is as in release 1.0. ``scan_en`` = 1 shifts every chain. It
 is the only test control, and the block has no test-mode input. Shift runs at
 100 MHz with ``clk`` and ``pclk`` driven in phase from the tester.
 
@@ -317,8 +319,8 @@ Chain 15 ends in the APB registers. It passes from ``core_clk`` to
 ``apb_clk`` through a lockup latch (``DLLx1``, ``scan_lockup_0``) that is
 open while the core clock is low, and ``scan_out[15]`` is timed from
 ``pclk``. No chain passes from ``apb_clk`` back to ``core_clk``. The kit's
-scan flops have an inverted output only, so a chain of 4,563 flops inverts
-between ``scan_in`` and ``scan_out``. These are chains 1 to 4, 7 to 9 and 11
+scan flops have an inverted output only, so a chain with an odd number of
+flops (4,563) inverts between ``scan_in`` and ``scan_out``. These are chains 1 to 4, 7 to 9 and 11
 to 14.
 
 Eight flops are left off the chains: the two flops of each reset synchronizer,

@@ -24,13 +24,17 @@ layout has not changed since).
 Base
 ----
 
-``make base-top`` rebuilt release 1.0's top from the frozen sources and found
-its GDS, DEF and netlist equal to release 1.0's by SHA-256
-(``flow/gazipur_osd/release_1_0.sha256``: GDS ``6a11e379...``, the hand-off's
-digest of ``gazipur_osd.gds``). During this work the slice and the top were
-built twice from synthesis on, by accident, after a change to the tools'
-make include. Both times the slice's GDS (md5 ``1412287e...``) and views and
-the top's database came out byte for byte the same.
+``make base-top`` rebuilds release 1.0's top from the frozen sources and
+checks its GDS, DEF and netlist against release 1.0's SHA-256 digests
+(``flow/gazipur_osd/release_1_0.sha256``: GDS ``6a11e379...``, the
+hand-off's digest of ``gazipur_osd.gds``). On a new machine with an empty
+build folder, ``make final-views equiv-final-slice handoff`` at ``5c1daf1``
+passed that check, so the ECO started from release 1.0's layout byte for
+byte, and it gave the same 1.1 top GDS (md5 ``88849806...``) as the first
+ECO run of the previous build. The slice's GDS came out as release 1.0's
+(md5 ``1412287e...``). Twice before, after a change to the tools' make
+include, the slice and the top were built again from synthesis on, with the
+same result.
 
 Changes
 -------
@@ -63,10 +67,13 @@ The core registers sit on ``clknet_leaf_9_clk_core`` beside
 ``u_reset_ctrl.core_reset``, the APB registers on ``clknet_leaf_3_pclk``
 beside the level synchronizer. Each is stitched into the chain that already
 ran there: ``core_reset -> apb_reset_flag -> apb_reset_pend ->
-u_apb_reset_seen.stage1 -> stage2 -> stretch_count[3]`` (a chain of the core
-clock) and ``u_core_reset_level.stage2 -> cut -> apb_reset_echo ->
-u_apb_bridge.wdata[5]`` (chain 15, APB segment). Net ``_052876_`` (the removed
-inverter's output) is left in the database with no pin and no wire.
+u_apb_reset_seen.stage1 -> stage2 -> stretch_count[3]`` (chain 6, now
+4,566 flops) and ``u_core_reset_level.stage2 -> cut -> apb_reset_echo ->
+u_apb_bridge.wdata[5]`` (chain 15, its APB segment, now 4,564 flops). The 16
+chains hold 73,009 flops, six more than release 1.0's 73,003, and no new
+flop is left off a chain (``scan_chains.txt`` of ``make handoff``). Net
+``_052876_`` (the removed inverter's output) is left in the database with no
+pin and no wire.
 
 Timing
 ------
@@ -93,18 +100,36 @@ The crossings have no hold check (set_false_path -hold between the clocks).
 Views and layout
 ----------------
 
-The top's LEF of 1.1 is byte for byte release 1.0's, so the pins have not
-moved. The Liberty views have the same 731 arcs. Their tables and 95 pin
-capacitances differ slightly, because the views were extracted again: the
-largest change is 0.42 fF on ``seg_tdest[3]``, the others 0.06 fF or less,
-and the APB pins 0.015 fF or less. The constraints file has not changed. The
-slice's GDS and its LEF and Liberty views are those of release 1.0.
+``make eco-compare`` writes release 1.0's top views from its final database
+the way ``make abstract-top`` writes those of 1.1, and compares them
+(``runs/eco-1.1-views.txt``). The LEF of 1.1 is byte for byte release 1.0's
+(md5 ``33d16eb6...``), so no pin has moved. The Liberty views have the same
+465 pins and 731 arcs at every corner. 94 to 96 pin capacitances differ,
+by 0.42 fF on ``seg_tdest[3]`` and 0.06 fF or less on the others (the APB
+pins 0.015 fF or less). Of the arcs' tables, 4 change by more than 2 ps at
+SS and 3 at FF and TT. These are ``apb_pready``'s clock-to-output arcs (up to
+9.1 ps at SS and 4.1 ps at FF), ``pclk``'s minimum period (3.9 ps at SS, 11 ps
+at FF), and at SS one entry of ``apb_prdata[19]``'s table, where release
+1.0's table steps by 37.7 ps at one load and 1.1's does not;
+``apb_prdata[21]``'s table at SS has another size. The APB clock tree took
+two flops on ``clknet_leaf_3_pclk``, and the spine around the ECO was routed
+and extracted again, which is where we expect these from. Where each table
+entry comes from was not traced. The constraints have not changed.
+
+The slice's GDS (md5 ``1412287e...``) is release 1.0's. The slice's views are
+unchanged by construction: since ``v1.0``, ``flow/``, ``constraints/`` and
+``rtl/`` only gained two files that the slice's stages do not read
+(``flow/report_apb.tcl``, ``flow/gazipur_osd/release_1_0.sha256``), and the
+tools' make include only gained the top's ECO script and arguments of the
+equivalence proof. A build of ``v1.0``'s slice in a clean folder gave the
+same files (digests below).
 
 ``scripts/gds_xor.py`` on the two top GDS files (1.0 md5 ``43c38867...``,
 1.1 md5 ``88849806...``) finds 16 windows of 10 um that differ, all in
-columns 19 to 24 and rows 0 to 9 of the spine (``runs/eco-1.1-xor-windows.txt``).
-The script was seen to fail on a copy of the 1.0 GDS with one wire moved
-(``runs/gds-xor.rst``).
+columns 19 to 24 and rows 0 to 9 of the spine (``runs/eco-1.1-xor-windows.txt``,
+118 s at four threads). ``make eco-compare`` fails if any other window
+differs (``eco/release-1.1/xor-windows.txt``). The script was seen to fail
+on a copy of the 1.0 GDS with one wire moved (``runs/gds-xor.rst``).
 
 Equivalence
 -----------
