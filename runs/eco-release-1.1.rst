@@ -121,8 +121,20 @@ unchanged by construction: since ``v1.0``, ``flow/``, ``constraints/`` and
 ``rtl/`` only gained two files that the slice's stages do not read
 (``flow/report_apb.tcl``, ``flow/gazipur_osd/release_1_0.sha256``), and the
 tools' make include only gained the top's ECO script and arguments of the
-equivalence proof. A build of ``v1.0``'s slice in a clean folder gave the
-same files (digests below).
+equivalence proof. A build of ``v1.0``'s slice (``make abstract-slice`` in a
+worktree at ``v1.0`` with a build folder of its own, 5 minutes at four
+threads) gave the same files, by md5:
+
+=========================  ====================================
+slice file                 md5, ``v1.0`` and 1.1 build alike
+=========================  ====================================
+``6_final.gds``            ``1412287ed5b7d38afb1d59bd788f1bbf``
+``osd_slice.lef``          ``4501ec0e48cfcd9e4d8d3689fb13cb88``
+``osd_slice_slow.lib``     ``55296a84771f6e6a28364550b1e6f349``
+``osd_slice_fast.lib``     ``4d0d88c9bcbeecf70cc2fa9402c6269d``
+``osd_slice_typical.lib``  ``57c73774a070618c66af23e1c0f37bb5``
+=========================  ====================================
+
 
 ``scripts/gds_xor.py`` on the two top GDS files (1.0 md5 ``43c38867...``,
 1.1 md5 ``88849806...``) finds 16 windows of 10 um that differ, all in
