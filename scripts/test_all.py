@@ -26,7 +26,7 @@ STEPS = [
      f"signoff run signoff/gazipur_osd_1_1.toml --only lock,design,bench,mutants,coverage -j {THREADS} "
      "--out build/signoff/ci_top_1_1",
      BESIDE),
-    ("APB limits at eight pclk periods: release 1.1 passes, release 1.0 and four bad copies fail",
+    ("APB limits at eight pclk periods: release 1.1 passes, release 1.0 and five bad copies fail",
      "python3 scripts/check_apb_limits.py --jobs 4 --work build/apb_limits", BESIDE),
     ("sign-off gazipur_osd release 1.0 (frozen): lock, design",
      f"signoff run signoff/gazipur_osd.toml --only lock,design -j {THREADS} --out build/signoff/ci_top"),
