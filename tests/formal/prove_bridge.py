@@ -20,6 +20,7 @@ ROOT = Path(__file__).resolve().parents[2]
 BRIDGE = ROOT / "rtl/top/osd_apb_bridge.sv"
 SYNC = ROOT / "rtl/lib/osd_sync_2ff.sv"
 MITER = Path(__file__).resolve().parent / "bridge_miter.sv"
+LEVEL_MITER = Path(__file__).resolve().parent / "bridge_level_miter.sv"
 
 # name: (expected verdict, [(line as written, line as changed)], what it is)
 CASES = {
@@ -37,8 +38,8 @@ mode prove
 abc pdr
 
 [script]
-read -formal osd_sync_2ff.sv osd_apb_bridge.sv changed.sv bridge_miter.sv
-prep -top bridge_miter
+read -formal osd_sync_2ff.sv osd_apb_bridge.sv changed.sv {miter_name}
+prep -top {miter_top}
 setundef -undriven -anyseq
 async2sync
 setundef -init -zero
@@ -51,13 +52,13 @@ changed.sv
 """
 
 
-def changed_copy(edits):
-    text = BRIDGE.read_text()
+def changed_copy(edits, bridge):
+    text = bridge.read_text()
     lines = text.split("\n")
     for old, new in edits:
         hits = [i for i, line in enumerate(lines) if line == old]
         if len(hits) != 1:
-            raise SystemExit(f"prove_bridge: '{old.strip()}' found {len(hits)} times in {BRIDGE}, once expected")
+            raise SystemExit(f"prove_bridge: '{old.strip()}' found {len(hits)} times in {bridge}, once expected")
         lines[hits[0]] = new
     text = "\n".join(lines)
     if text.count("module osd_apb_bridge (") != 1:
@@ -69,13 +70,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--work", type=Path, default=ROOT / "build/formal")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--bridge", type=Path, default=BRIDGE,
+                        help="the bridge's source; release 1.1's is in the ECO's patched copy")
+    parser.add_argument("--level-sync", action="store_true",
+                        help="feed the core reset level through the top's synchronizer, cleared by the APB reset")
     args = parser.parse_args()
+    bridge = args.bridge.resolve()
+    miter = LEVEL_MITER if args.level_sync else MITER
     failed = 0
     for name, (expected, edits, about) in CASES.items():
         work = args.work / name
         work.mkdir(parents=True, exist_ok=True)
-        (work / "changed.sv").write_text(changed_copy(edits))
-        (work / "case.sby").write_text(SBY.format(sync=SYNC, bridge=BRIDGE, miter=MITER))
+        (work / "changed.sv").write_text(changed_copy(edits, bridge))
+        (work / "case.sby").write_text(SBY.format(sync=SYNC, bridge=bridge, miter=miter, miter_name=miter.name,
+                                                  miter_top=miter.stem))
         try:
             run = subprocess.run(["sby", "-f", "case.sby"], cwd=work, capture_output=True, text=True,
                                  timeout=args.timeout)
@@ -90,6 +98,7 @@ def main():
         ok = verdict == expected
         failed += not ok
         print(f"prove_bridge: {name}: {verdict}, {expected} expected: {'ok' if ok else 'WRONG'} ({about})")
+    print(f"prove_bridge: {bridge.relative_to(ROOT) if bridge.is_relative_to(ROOT) else bridge}, {miter.name}")
     print("prove_bridge PASS" if not failed else f"prove_bridge FAIL: {failed} case(s)")
     return 1 if failed else 0
 
