@@ -776,19 +776,24 @@ test:
 # Sign-off ------------------------------------------------------------------
 
 # Every level from the RTL to GDS, the sign-off command on the slice and then
-# the top (whose levels check reads the slice's run), and the project's own
-# checks on the final netlists. Each step runs even when one before it failed,
-# and the target fails if any did.
+# the top (whose levels check reads the slice's run), and beside them the
+# project's own checks on the final netlists, whose log is printed at the end.
+# Each step runs even when one before it failed, and the target fails if any
+# did.
 SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
+OWN_CHECKS_LOG := $(BUILD)/own_checks.log
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-views equiv-final-slice handoff THREADS=$(THREADS) || status=1; \
+	{ own=0; $(MAKE) --no-print-directory flat-timing || own=1; \
+	  $(MAKE) --no-print-directory -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift \
+	    check-reset-netlist check-read-latency-netlist check-slice-bench-netlist check-slvt power-activity \
+	    check-power-ratio || own=1; \
+	  echo "own checks: exit $$own"; exit $$own; } > $(OWN_CHECKS_LOG) 2>&1 & checks=$$!; \
 	signoff run signoff/osd_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/gazipur_osd_1_1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory -f scripts/checks.mk NETLIST_STAGE=final check-scan-shift \
-	  check-reset-netlist check-read-latency-netlist check-slice-bench-netlist check-slvt power-activity \
-	  check-power-ratio || status=1; \
+	wait $$checks || status=1; \
+	echo "own checks on the final netlists ($(OWN_CHECKS_LOG)):"; cat $(OWN_CHECKS_LOG); \
 	echo "signoff/pending:"; if [ -s signoff/pending ]; then cat signoff/pending; else echo "  no rows"; fi; \
 	exit $$status
