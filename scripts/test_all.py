@@ -44,8 +44,8 @@ STEPS = [
     ("own checks: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
     ("flow scripts on bad inputs: scan reorder after the slice's tree, GDS dates",
      f"make check-restitch THREADS={THREADS} && python3 tests/fixtures/gds_dates_test.py"),
-    ("proofs that a surviving mutant of the APB bridge changes no output, in release 1.0 and, with the top's "
-     "level synchronizer, in 1.1, each with a control told apart",
+    ("proofs that psel_q's reset value (release 1.0's surviving mutant 16) changes no output of the APB bridge, "
+     "in release 1.0 and, with the top's level synchronizer, in 1.1, each with a control told apart",
      "python3 tests/formal/prove_bridge.py --work build/formal && python3 tests/formal/prove_bridge.py "
      "--bridge build/eco_1_1/src/rtl/top/osd_apb_bridge.sv --level-sync --work build/formal_1_1"),
     ("probes of idle clock gates, register file clocks and label timing, with eight bad inputs caught",
