@@ -146,18 +146,30 @@ on a copy of the 1.0 GDS with one wire moved (``runs/gds-xor.rst``).
 Equivalence
 -----------
 
-Sign-off's ``equiv`` (final netlist against the synthesis of the 1.1 RTL) and
-``rtl`` (final netlist against the 1.1 RTL) passed in the whole run of
-``signoff/gazipur_osd_1_1.toml``. As a control, the project's own proof
-(``tools/equiv.py``, the slices as boxes, both clocks and both resets) of
-release 1.0's final netlist against the 1.1 RTL ended NOT-EQUIVALENT with a
-witness: the designs differ at ``apb_pready`` in frame 16, and the six new
-registers of the reference have no partner. The same proof of the 1.1 netlist
-against the 1.1 RTL was not finished: one earlier try without the resets ran
-out of its 654 s budget undecided.
+Sign-off's ``equiv`` (final netlist against the synthesis of the 1.1 RTL,
+the slices as macros) and ``rtl`` (final netlist against the 1.1 RTL)
+passed in the top's record run (``runs/release-1.1.rst``), and ``frozen``
+found placement, clock tree, ports and pins as release 1.0's but for the
+listed registers and the removed inverter.
+
+As a control, ``make equiv-top-control`` runs the project's own proof
+(``tools/equiv.py``, the slices as boxes, both clocks, both resets) of
+release 1.0's final netlist against the 1.1 RTL. It must end in a found
+difference, and a crash or an undecided search fails it. In this build it
+found one in 66 s: the designs differ at ``apb_pready``. The same proof of
+the 1.1 netlist against the 1.1 RTL (``make equiv-top``) did not decide: it
+used up its 900 s budget (reset held 4 cycles) and, tried by hand, 1,500 s
+with the reset held 48 cycles, past the core reset's stretch. The tool named
+``scan_lockup_0`` as a register without a partner and said that registers
+which no reset sets may keep it from a proof. So the project's own positive
+proof is open, and the equivalence of 1.1 rests on sign-off's checks.
 
 Not done
 --------
 
-* The hand-off views, SDC and flat timing of 1.1 were not written again.
-* The empty net ``_052876_`` is not swept.
+* The empty net ``_052876_`` (the removed inverter's output) is not swept
+  from the database.
+* The project's own positive equivalence proof of the 1.1 netlist did not
+  decide (above).
+* Where each changed entry of the Liberty tables comes from was not
+  traced.

@@ -68,3 +68,36 @@ Not done
 - The probes were not run on the mutants themselves, only on bad inputs of
   their kind.
 - The argument for 104 and 107 is not a formal proof.
+
+Release 1.1 (top)
+-----------------
+
+The top's mutation check on the release 1.1 RTL, with the bench of release
+1.0 plus the run ``slow_pclk``, scored 90.0% all (27 of 30) and 90.0% control
+(18 of 20) (``signoff run signoff/gazipur_osd_1_1.toml --only
+lock,design,bench,mutants,coverage``, at ``d98ca82``). Survivors: 16
+(``psel_q``'s reset value), 21 and 25 as in release 1.0, 97 in the new logic
+(``reset_seen`` stuck at 0 in the bridge's ``cut``, so the bridge never
+holds a level it saw) and 98 (the blend stage's ``busy`` held, release 1.0's
+97). Mutant numbers follow the RTL, so they moved with the change.
+
+The bridge's unit testbench catches a bridge that never sets ``cut``
+(``eco/release-1.1/bad/bridge_no_cut.patch``) at every period, but as an
+extra bench it could not catch 97: the mutation check plants its mutants in
+the flattened top, which a unit bench of the bridge never runs. The top's
+bench now has a model of the core reset level as the bridge sees it, from
+the ports, and checks every PREADY against it in the runs ``slow_pclk`` and
+``level_fall`` (a write set up at each ``pclk`` cycle while the level falls).
+In the top's record run (``89cbf66``) it catches 97, and 16 too, both in the
+run ``level_fall``. The score is then 28 of 30 all and 19 of 20 control,
+with survivors 21, 25 and 98, which the probes and proofs above answer.
+
+Why the sign-off's mutant 16 fails ``level_fall`` was not traced. The proof
+of ``tests/formal/prove_bridge.py`` on release 1.1's bridge, with the level
+fed through the top's synchronizer that the same APB reset clears, shows
+that changing the line ``psel_q <= 1'b0;`` under reset to ``1'b1`` changes no
+output of the bridge from a start of zeros. Without that synchronizer the
+same proof fails, since ``cut`` then sees ``psel_q`` high together with a
+level high out of reset. The mutation check's change to that line may not be
+the proof's change, or the bench's random start may reach a state that the
+proof's start of zeros does not.
