@@ -9,7 +9,7 @@ from pathlib import Path
 import simulation
 
 TOP = "osd_read_latency_tb"
-BENCH = simulation.ROOT / "tb" / "checks" / "osd_read_latency_tb.sv"
+BENCH = simulation.SOURCES / "tb" / "checks" / "osd_read_latency_tb.sv"
 DUT = f"{TOP}.dut"
 READ_NET = "u_compositor.u_read_net"
 SLICES = 8

@@ -8,7 +8,7 @@ from pathlib import Path
 import simulation
 
 TOP = "osd_reset_check_tb"
-BENCH = simulation.ROOT / "tb" / "checks" / "osd_reset_check_tb.sv"
+BENCH = simulation.SOURCES / "tb" / "checks" / "osd_reset_check_tb.sv"
 
 
 def main():

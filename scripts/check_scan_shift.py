@@ -13,7 +13,7 @@ from pathlib import Path
 import simulation
 
 TOP = "osd_scan_shift_tb"
-BENCH = simulation.ROOT / "tb" / "checks" / "osd_scan_shift_tb.sv"
+BENCH = simulation.SOURCES / "tb" / "checks" / "osd_scan_shift_tb.sv"
 SLICE = "osd_slice"
 LEVELS = {"top": ("gazipur_osd", 16), "slice": (SLICE, 2)}
 EXTRA_BITS = 128
@@ -508,7 +508,7 @@ def read_design(args):
         if not Path(netlist).exists():
             raise simulation.CheckError(f"netlist {netlist} is missing")
 
-    models = simulation.kit_model_folder() + sorted((simulation.ROOT / "rtl" / "macros").glob("*.v"))
+    models = simulation.kit_model_folder() + sorted((simulation.SOURCES / "rtl" / "macros").glob("*.v"))
     outputs, pin_ranges = model_pins(models)
     for cell in list(outputs):
         for flavour in simulation.KIT_FLAVOURS:

@@ -10,7 +10,7 @@ from pathlib import Path
 import simulation
 
 TOP = "osd_slice_tb"
-ROOT = simulation.ROOT
+ROOT = simulation.SOURCES
 PACKAGE = ROOT / "rtl" / "pkg" / "osd_pkg.sv"
 BENCH = ROOT / "tb" / "unit" / "osd_slice_tb.sv"
 SCAN_WATCH = ROOT / "tb" / "checks" / "osd_slice_tb_scan_watch.sv"

@@ -10,6 +10,10 @@ CHECKS := $(BUILD)/checks
 CASES := tests/cases/checks
 PENDING := python3 scripts/pending.py
 
+# The release under test: release 1.1's patched copy of rtl/ and tb/
+# (make eco-sources)
+export OSD_SOURCES ?= $(abspath $(BUILD)/eco_1_1/src)
+
 # Netlists of both levels, from placement until the final ones exist
 NETLIST_STAGE ?= placed
 TOP_NETLIST := $(BUILD)/gazipur_osd/$(NETLIST_STAGE).v

@@ -39,7 +39,7 @@ def main():
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     try:
-        files = simulation.netlist_files(args.netlist, work) + [ROOT / name for name in BENCH]
+        files = simulation.netlist_files(args.netlist, work) + [simulation.SOURCES / name for name in BENCH]
         for run in args.run or RUNS:
             name, start_figure, end_figure = run.split(":") if run.count(":") == 2 else (run, "", "")
             if not (name and start_figure and end_figure):

@@ -8,6 +8,10 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+# The checks run on the sources of the release under test: OSD_SOURCES names
+# a folder with its rtl/ and tb/ (release 1.1's patched copy), else the
+# checkout's own, which are release 1.0's.
+SOURCES = Path(os.environ.get("OSD_SOURCES") or ROOT).resolve()
 KIT_FLAVOURS = ("L", "SL")
 
 
@@ -31,7 +35,7 @@ def patched_rtl(patch, work):
     copy = Path(work) / "rtl"
     if copy.exists():
         shutil.rmtree(copy)
-    shutil.copytree(ROOT / "rtl", copy)
+    shutil.copytree(SOURCES / "rtl", copy)
     result = subprocess.run(["patch", "-p2", "-d", str(copy), "-i", str(Path(patch).resolve())],
                             capture_output=True, text=True)
     if result.returncode != 0:
@@ -42,8 +46,8 @@ def patched_rtl(patch, work):
 def design_files(rtl=None, patch=None, work=None):
     if patch:
         rtl = patched_rtl(patch, work)
-    files = rtl_files(rtl or ROOT / "rtl")
-    return files + [ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"]
+    files = rtl_files(rtl or SOURCES / "rtl")
+    return files + [SOURCES / "tb" / "models" / "ICGx1_ASAP7_75t_R.v"]
 
 
 # Netlists -------------------------------------------------------------------
@@ -94,7 +98,7 @@ def used_cells(netlist):
 
 def netlist_files(netlists, work):
     models = flavour_models(work)
-    macros = sorted((ROOT / "rtl" / "macros").glob("*.v"))
+    macros = sorted((SOURCES / "rtl" / "macros").glob("*.v"))
     files = models + macros + [Path(n) for n in netlists]
     known = defined_modules(files)
     missing = set()

@@ -41,7 +41,7 @@ STEPS = [
     ("floorplan and scan check, with a moved pin caught", "make check-floorplan"),
     ("early sign-off gazipur_osd",
      f"signoff run signoff/gazipur_osd.toml --early build/gazipur_osd/placed.def -j {THREADS} --out build/signoff/ci_top_early"),
-    ("own checks: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
+    ("own checks on release 1.1's sources: reset, read latency, SLVT share", "make -f scripts/checks.mk checks"),
     ("flow scripts on bad inputs: scan reorder after the slice's tree, GDS dates",
      f"make check-restitch THREADS={THREADS} && python3 tests/fixtures/gds_dates_test.py"),
     ("proofs that psel_q's reset value (release 1.0's surviving mutant 16) changes no output of the APB bridge, "

@@ -1,3 +1,16 @@
+--- a/tb/checks/osd_read_latency_tb.sv
++++ b/tb/checks/osd_read_latency_tb.sv
+@@ -222,6 +222,10 @@
+     end
+     watching = 1;
+ 
++    // An access set up within eight pclk cycles of the core reset's end may
++    // still end with PSLVERR, so the first write waits ten.
++    repeat (10) @(negedge pclk);
++
+     // box 0 at (0, 0), window 0, enabled
+     apb_write(12'h100, 32'h0);
+     apb_write(12'h104, 32'h1);
 --- a/tb/osd_tb.sv
 +++ b/tb/osd_tb.sv
 @@ -36,6 +36,7 @@
