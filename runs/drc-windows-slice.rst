@@ -114,3 +114,15 @@ Not checked
 - The cross-check counts shapes one by one rather than merged, so its
   figures differ from the old ones (317 against 137 in ``window44.gds``), and
   no bad input makes it fail alone.
+
+Cross-check changed
+-------------------
+
+On the slice's release run and seed 2, ``window44.gds`` of each (over the
+memories at the right edge) failed the count cross-check: the envelope named
+column 17 and the count preferred column 18, where the rows' whole M2 rails
+reach. The envelope was right: the window holds M5 straps from x = 168.6 um,
+which touch column 17 grown by the halo and not column 18. The cross-check is
+now that every routing shape touches the named cell grown by the halo. With
+it the release run, seed 1 and seed 2 name 46 distinct cells each (91 of 228
+in all), and the fixture's six cases give the same results as before.

@@ -11,11 +11,11 @@ and so on. On a side with dense routing the outermost edge lies within a
 track of the box ("sharp"), and the grid line that it sits a halo outside
 names the column or row. The halo is measured over all sides of a run. A
 side over a memory or at the die's edge has no routing near the box and
-only bounds it. The cell must also hold strictly the most shapes inside its
-box grown by 1 um among its eight neighbours, the count used before.
+only bounds it. Every routing shape must also touch the named cell grown by
+the halo.
 
 A window with no routing shapes, with no sharp side, whose sharp sides or
-bounds name no cell or two, that fails the count, or that names a cell drawn
+bounds name no cell or two, that has a routing shape apart from the cell, or that names a cell drawn
 before in the same run is an error, as is a run folder with no window files,
 and the script then exits 1.
 
@@ -78,7 +78,8 @@ def window_shapes(path, cell_w, cell_h):
             for key, n in zip(*numpy.unique(numpy.stack([c[inside], r[inside]], axis=1),
                                              axis=0, return_counts=True)):
                 counts[(int(key[0]), int(key[1]))] = counts.get((int(key[0]), int(key[1])), 0) + int(n)
-    return {"shapes": len(every), "box": tuple(float(v) for v in box), "support": support, "counts": counts}
+    return {"shapes": len(every), "box": tuple(float(v) for v in box), "support": support, "counts": counts,
+            "routing": routing}
 
 
 def offsets(found, cell_w, cell_h):
@@ -121,16 +122,17 @@ def name_cell(found, halo, cell_w, cell_h, columns, rows):
     if not (0 <= col < columns and 0 <= row < rows):
         return None, f"cell ({col}, {row}) lies outside the grid"
 
-    # cross-check against the count used before
+    # cross-check: every routing shape must touch the cell grown by the halo.
+    # A count of shapes wholly inside each cell, used before, can prefer a
+    # neighbour where long shapes kept whole reach into it, as beside a memory.
     own = found["counts"].get((col, row), 0)
-    rivals = [(found["counts"].get((col + dc, row + dr), 0), col + dc, row + dr)
-              for dc in (-1, 0, 1) for dr in (-1, 0, 1) if dc or dr]
-    best = max(rivals)
-    if best[0] >= own:
-        return None, (f"cell ({col}, {row}) holds {own} shapes inside, and cell "
-                      f"({best[1]}, {best[2]}) {best[0]}")
-
     grown = (col * cell_w - halo, row * cell_h - halo, (col + 1) * cell_w + halo, (row + 1) * cell_h + halo)
+    routing = found["routing"]
+    apart = int(((routing[:, 0] > grown[2] + TOLERANCE) | (routing[:, 2] < grown[0] - TOLERANCE)
+                 | (routing[:, 1] > grown[3] + TOLERANCE) | (routing[:, 3] < grown[1] - TOLERANCE)).sum())
+    if apart:
+        return None, f"{apart} routing shapes do not touch cell ({col}, {row}) grown by the halo"
+
     error = max(abs(found["box"][i] - grown[i]) for i in range(4) if sharp[i])
     flags = "".join(side if s else "-" for side, s in zip("LBRT", sharp))
     return (col, row, own, flags, error), None
