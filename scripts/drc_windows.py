@@ -144,6 +144,8 @@ def main():
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--drop-unnamed", action="store_true",
+                        help="leave a window that names no cell out of the counts, as unchecked, and go on")
     parser.add_argument("runs", nargs="+", help="NAME=FOLDER of a sign-off run")
     args = parser.parse_args()
     width, height = args.die
@@ -151,6 +153,7 @@ def main():
     cell_w, cell_h = width / columns, height / rows
 
     errors = []
+    dropped = []
     covered = {}
     halos = {}
     worst = {}
@@ -185,6 +188,10 @@ def main():
                               "so no clip box")
                 continue
             named, reason = name_cell(found, halo, cell_w, cell_h, columns, rows)
+            if reason and args.drop_unnamed:
+                dropped.append(f"{name}: {path.name}: {reason}")
+                lines.append(f"# {name} {path.name} left out of the counts: {reason}")
+                continue
             if reason:
                 errors.append(f"{name}: {path.name}: {reason}")
                 continue
@@ -210,10 +217,14 @@ def main():
         for b in names[i + 1:]:
             summary.append(f"{a} and {b}: {len(covered[a] & covered[b])} windows in both")
     summary.append(f"union: {len(union)} windows of {total} ({100.0 * len(union) / total:.1f}%)")
+    if dropped:
+        summary.append(f"left out as unchecked, since they name no cell: {len(dropped)} window files")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines + ["# " + s for s in summary]) + "\n")
     for s in summary:
         print(s)
+    for d in dropped:
+        print("drc_windows: left out:", d)
     for e in errors:
         print("drc_windows: error:", e)
     if errors:
