@@ -108,6 +108,10 @@ def main():
                             if near_change(c, r, cell_w, cell_h, boxes, args.margin)}
                 lines.append(f"# {name}: {len(boxes)} changed windows of {args.changed_step:g} um, grown by "
                              f"{args.margin:g} um, meet {len(excluded)} windows; earlier draws count outside them")
+                changed = {(c, r) for c in range(columns) for r in range(rows)
+                           if near_change(c, r, cell_w, cell_h, boxes, 0.0)}
+                lines.append(f"# {name}: the changed windows themselves meet {len(changed)} windows, of which the "
+                             f"current draws checked {len(changed & union)}")
                 for run, cells in read_windows(args.prior[1], columns, rows).items():
                     kept = cells - excluded
                     lines.append(f"# {name} earlier {run}: {len(cells)} windows, {len(kept)} outside the change")
