@@ -10,10 +10,15 @@ layout and views, which are listed in `Hand-off views`_. Ports, formats and
 registers are specified in *gazipur-osd interface*, and the design in
 *gazipur-osd specification*.
 
+Release 1.1 is release 1.0 with the ``pclk`` limit of finding C-2 removed,
+by a functional ECO on the routed top (top GDS ``88849806...``, the slice
+unchanged). Its top LEF is release 1.0's byte for byte, and the sections
+below that it changes say so: `Clocks`_, `Resets`_ and `Scan and test`_.
 Measured figures name the run that made them. Unless a figure says
 otherwise, it belongs to the layouts of release 1.0 (tag ``v1.0``, commit
 ``932c66e``; the layouts of ``6a7f096``, top GDS ``43c38867...``, slice GDS
-``1412287e...``). Where a paragraph names ``81e9325`` (top GDS
+``1412287e...``), and release 1.1's top gives the same within the figures'
+last digit or as its change record states (``runs/eco-release-1.1.rst``). Where a paragraph names ``81e9325`` (top GDS
 ``11236f73...``, the same slice), its figure was not measured again on the
 release layouts, whose top was rebuilt after it; it comes from the final stage
 reports of the flow or from ``make clock-report`` on those layouts.
@@ -40,11 +45,11 @@ as one clock. The single scan step from ``core_clk`` to ``apb_clk`` flops is
 then timed like any other shift path.
 
 ``clk`` must not run faster than 1.125 GHz. Sign-off's slack check of the
-top, with the slices by their views, leaves 18.0 ps of setup at SS and
-10.2 ps of hold at FF in ``func`` (the top's release run at ``932c66e``).
-Flat timing of both levels leaves 25.5 ps of setup at SS and 9.6 ps of hold
-at FF (the project's flat timing check in ``make signoff``, on the release
-layouts). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
+top, with the slices by their views, leaves 18.1 ps of setup at SS and
+10.2 ps of hold at FF in ``func`` (release 1.1's record run at ``c9f4c0c``;
+release 1.0's release run gave 18.0 and 10.2). Flat timing of both levels
+leaves 25.5 ps of setup at SS and 9.6 ps of hold at FF (the project's flat
+timing check in ``make handoff``, on release 1.1's layouts, as on 1.0's). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
 
 ``pclk`` may run at any period from 10 ns up, at any phase against ``clk``,
 and may stop. Release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of
@@ -329,7 +334,8 @@ synchronizer of the APB handshake. The 96 memories are outside the chains, and
 the block has no memory built-in self-test.
 
 The project's scan shift check traced every chain in the final netlists of
-the release (``make signoff`` at ``932c66e``) and flushed a pseudo-random stream through all 16 from an
+release 1.0 (``make signoff`` at ``932c66e``) and of release 1.1 (at
+``97cc255``) and flushed a pseudo-random stream through all 16 from an
 all-X start, in a four-state simulation at 10 ns, with both resets asserted
 for the first half of the stream and released for the second. Every chain
 shifted without error (``scripts/check_scan_shift.py``, the command of

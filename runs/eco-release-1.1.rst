@@ -59,8 +59,8 @@ existing nets routed again         15     the 13, and two neighbours the router 
                                           (``_009275_``, ``_015787_``)
 cells moved                        0      every placed cell was held fixed while the
                                           new ones were placed
-fillers                            46 in  laid again in the gaps, 13 of them another
-                                   56 out size
+fillers added, removed             46/56  laid again in the gaps, 13 of them another
+                                          size
 =================================  =====  =========================================
 
 The core registers sit on ``clknet_leaf_9_clk_core`` beside
