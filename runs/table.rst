@@ -919,3 +919,30 @@ The same layouts, after the bench and check changes since the release
      -
      -
      - 459 of 2,295, 0
+   * - release 1.1: whole, ``--release``, at ``d98ca82`` (``release-1.1.rst``)
+     - slice
+     - PASS (29)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 90% / 90% (the top's bench alone)
+     - 46 of 228, 0
+   * - release 1.1: whole, ``--record``, at ``89cbf66``
+     - top 1.1
+     - FAIL (29 passed; levels: the slice's run was not finished)
+     - +18.1
+     - +10.2
+     - 17.44 (slices left out)
+     - 0.53% (slices left out)
+     - 93.3% / 95.0%
+     - 459 of 2,295, 0
+   * - release 1.1: whole, ``--record``, at ``c9f4c0c``
+     - top 1.1
+     - PASS (30)
+     - +18.1
+     - +10.2
+     - 330.76
+     - 1.52%
+     - 93.3% / 95.0%
+     - 459 of 2,295, 0

@@ -1,0 +1,126 @@
+gazipur-osd release 1.1
+=======================
+
+Release 1.1 is release 1.0's hard block ``gazipur_osd`` with one fault
+fixed: release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of the
+*Design review*), because its APB bridge could see the shortest core reset
+late, or not at all, through a plain two-flop synchronizer of the reset
+level. A write could then land behind a PSLVERR, an access that began inside
+the reset could end with OKAY, or an access could wait for an acknowledge
+that never came. Release 1.1 removes the limit: for any ``pclk`` period from
+10 ns up, at any phase against ``clk``, an APB access that overlaps a core
+reset either completes before it with OKAY and its effect, or ends with
+PSLVERR and has no effect (*gazipur-osd specification*, section *Resets*).
+
+The fix is a functional ECO on release 1.0's routed top. The slices, their
+GDS and their views are release 1.0's. The chip team receives the same kinds
+of files as for release 1.0, written again by ``make handoff``
+(*gazipur-osd integration notes*, section *Hand-off views*). The top's LEF is
+byte for byte release 1.0's.
+
+Release 1.1 is not released yet: the top's run with the release bars and
+``make signoff`` from a clean clone of the release commit are still to run,
+and the tag ``v1.1`` will name that commit. This note gives the state at
+the commit that adds it.
+
+
+The change
+----------
+
+The core keeps its reset level up for the APB domain until a copy of it has
+come back from the ``pclk`` side (``apb_reset_flag`` and ``apb_reset_pend``
+in ``osd_reset_ctrl``). The copy goes back from a ``pclk`` flop behind the
+bridge's own registers (``apb_reset_echo``) through two ``clk`` flops
+(``u_apb_reset_seen``). While the flag or a pending rise is up, the register
+file takes no request from the bridge, and the bridge ends with PSLVERR every
+access in which it saw the level (``cut`` in ``osd_apb_bridge``). The core
+never waits for ``pclk``, so a stopped ``pclk`` or ``presetn`` held low
+never holds the video path or the lanes in reset.
+
+The RTL change is ``eco/release-1.1/rtl.patch`` against release 1.0's
+frozen RTL, which stays in ``rtl/``. ``make`` rebuilds release 1.0's top,
+checks it against release 1.0's digests, and runs ``eco/release-1.1/eco.tcl``
+on its routed database: 22 cells added (six scan flops and 16 gates), one
+inverter removed, 13 nets rewired and 15 routed again, no placed cell moved,
+and fill laid again. The six new flops are on scan chains 6 and 15, in the
+segments of their clocks. A layout XOR of the two top GDS files finds 16
+windows of 10 um that differ, all in the spine's southern 100 um. The change
+record is *Release 1.1 ECO on the routed top* (``runs/eco-release-1.1.rst``).
+
+
+Verdicts
+--------
+
+- ``osd_slice``: **SIGNOFF PASS** with ``--release`` at ``d98ca82``, 29
+  checks passed, 5 not applicable (frozen, antenna, rebuilt, levels,
+  faults). The slice is release 1.0's, and every figure is within 2% of its
+  record.
+- ``gazipur_osd`` 1.1: **SIGNOFF PASS** with ``--record`` at ``c9f4c0c``, 30 checks passed, 4 not applicable (antenna, rebuilt, faults, record). The run with the release bars is still to come.
+- The project's own checks on the 1.1 final netlists passed at ``97cc255``:
+  scan shift, reset from X, read latency, the slice's own testbench and
+  SLVT share; flat timing passed in ``make handoff``. The idle power ratio
+  was not run on 1.1.
+
+The run record is *Sign-off of release 1.1* (``runs/release-1.1.rst``).
+
+
+Tests of the fix
+----------------
+
+==================================================  ==========================  ==========================
+Test                                                Release 1.0's RTL           Release 1.1
+==================================================  ==========================  ==========================
+Bridge bench, ``+test=limits``, ``pclk`` of 10,     fails at every period (104  passes at every period,
+15, 20, 22, 30, 50, 100 and 1,000 ns                to 139 failures a period)   also with 1.8 ns of skew
+                                                                                between request and copy
+Five bad copies of the 1.1 RTL (in                  n/a                         each fails at one period
+``eco/release-1.1/bad``)                                                        or more
+Top bench, ``+test=slow_pclk`` (``pclk`` 1,000 ns)  n/a (not in 1.0's bench)    passes
+and ``+test=level_fall`` (22 ns), checked against
+a model of the reset level
+==================================================  ==========================  ==========================
+
+The bridge bench's runs are those of ``scripts/check_apb_limits.py``
+(``runs/apb-limits-1.1.txt``), which CI runs. The top bench's runs are part of
+every sign-off run of the top.
+
+
+Figures
+-------
+
+Release 1.1's top against release 1.0's, from sign-off's runs (1.0: its
+release run; 1.1: its record run):
+
+==========================================  ==================  ==================
+Figure                                      1.0                 1.1
+==========================================  ==================  ==================
+``func`` setup at SS, TT, FF (ps)           +18.0, +119.1,      +18.1, +116.4,
+                                            +168.1              +166.4
+``func`` hold at SS, TT, FF (ps)            +32.8, +19.0,       +32.8, +19.0,
+                                            +10.2               +10.2
+``shift`` setup at SS (ns)                  +4.06               +4.06
+flat ``func`` setup SS / hold FF (ps)       +25.5 / +9.6        +25.5 / +9.6
+cells placed                                72,588              72,609
+cells at synthesis                          50,967              50,991
+mutants caught, all / control               90% / 95%           93.3% / 95.0%
+lines / branches covered                    99.5% / 98.7%       99.5% / 98.7%
+power at TT on the workload (mW)            330.75              330.76
+drop on VDD / VSS                           1.52% / 1.19%       1.52% / 1.19%
+==========================================  ==================  ==================
+
+The slice's figures are release 1.0's (*gazipur-osd release 1.0*, section
+*Figures*).
+
+
+Open items
+----------
+
+The README's list of open items is the full one. Besides the release runs
+still to come, release 1.1 adds these:
+
+* The project's own positive equivalence proof of the 1.1 netlist did not
+  decide. Sign-off's ``equiv`` and ``rtl`` checks passed.
+* The empty net ``_052876_`` stays in the top's database.
+* In a four-state simulation from X, the two resets must be asserted
+  together once at power-up (finding E-2).
+* DRC: the slice's draws checked 147 of its 228 windows (64.5%), the top's 1,120 of 2,295 (48.8%) for 1.1, counting release 1.0's draws only more than 30 um from the ECO's changes (``runs/drc-windows.txt``).
