@@ -30,19 +30,30 @@ Clocks
 =========  ============  ==========  =========  ==================================
 Port       SDC clock     ``func``    ``shift``  Limit
 =========  ============  ==========  =========  ==================================
-``clk``    ``core_clk``  888.8 ps    10 ns      1.125 GHz at most
+``clk``    ``core_clk``  888.8 ps    10 ns      1.125 GHz at most, and at least
+                                                twice the ``pclk`` frequency
 ``pclk``   ``apb_clk``   10 ns       10 ns      period of 10 ns or more, with no
                                                 upper limit, in every mode
 =========  ============  ==========  =========  ==================================
 
-In ``func`` the two clocks are unrelated, and neither needs a phase or
-frequency relation to the other beyond the limits above. Every signal that
-crosses between them enters a two-flop synchronizer or a register that the
-APB handshake holds still while it is read, and the constraints bound each
-crossing to one core period without a hold check. In ``shift`` the tester
-drives both clocks from one source, in phase, and the constraints time them
-as one clock. The single scan step from ``core_clk`` to ``apb_clk`` flops is
-then timed like any other shift path.
+In ``func`` the two clocks are unrelated in phase, and need no frequency
+relation beyond the limits above. Every signal that crosses between them
+enters a two-flop synchronizer or a register that the APB handshake holds
+still while it is read, and the constraints bound each crossing to one core
+period without a hold check. In ``shift`` the tester drives both clocks from
+one source, in phase, and the constraints time them as one clock. The single
+scan step from ``core_clk`` to ``apb_clk`` flops is then timed like any other
+shift path.
+
+``clk`` must run at least twice as fast as ``pclk`` for two reasons. The
+register file's side of the handshake takes about four ``clk`` cycles, and the
+access lengths and reset bounds that *gazipur-osd interface* gives in ``pclk``
+cycles count on that ratio. And when ``presetn`` cuts an access, it clears the
+bridge's request on the next ``pclk`` edge, and from the edge after that the
+bridge's address, data and direction registers follow the bus again. The
+register file may take the request up to three ``clk`` edges after it rose,
+so at a lower ratio it could carry out an access that no master addressed to
+the block.
 
 ``clk`` must not run faster than 1.125 GHz. Sign-off's slack check of the
 top, with the slices by their views, leaves 18.1 ps of setup at SS and
@@ -141,19 +152,20 @@ leaves reset on the second rising edge of ``pclk`` after ``presetn`` rises.
 A reset of one domain leaves the other running. For any ``pclk`` period from
 10 ns up, an APB access that overlaps a core reset, from its setup phase to
 its PREADY, either completes before the reset with OKAY and its effect, or
-ends with PSLVERR and has no effect. It ends at most four ``pclk`` cycles
-after the core reset begins, or after its setup phase if that is later (six
-when the reset begins less than eight cycles after an earlier one ended). An
-access whose setup phase begins up to four ``pclk`` cycles after the core
-reset ends (eight after a reset close behind another) may also end with
-PSLVERR, and then has no effect either. No access hangs. During ``presetn``
-no access completes. The core leaves reset without ``pclk``: a stopped
-``pclk``, or ``presetn`` held low, never holds the video path or the lanes
-in reset. In a four-state simulation from X, assert both resets together at
-least once at power-up: with separate pulses the reset level's flag and its
-copy stay X, which silicon does not show. The
-specification gives the full table (*gazipur-osd specification*, section
-*Resets*).
+ends with PSLVERR and has no effect. It ends at most four ``pclk`` cycles and
+two ``clk`` cycles after ``rst_n`` falls, or after its setup phase if that is
+later (six and two when the reset begins less than eight ``pclk`` cycles after
+an earlier one ended). An access whose setup phase begins up to four ``pclk``
+cycles after the core reset ends (eight after a reset close behind another)
+may also end with PSLVERR, and then has no effect either. No access hangs. An
+access whose PREADY is already 1 when ``presetn`` falls completes at the first
+``pclk`` edge after the fall, and after that edge no access completes while
+``presetn`` is asserted. The core leaves reset without ``pclk``: a stopped
+``pclk``, or ``presetn`` held low, never holds the video path or the lanes in
+reset. In a four-state simulation from X, assert both resets together at least
+once at power-up: with separate pulses the reset level's flag and its copy
+stay X, which silicon does not show. The specification gives the full table
+(*gazipur-osd specification*, section *Resets*).
 
 
 Pins
@@ -859,17 +871,17 @@ Limits of use
 The block meets its specification with the following limits, which the chip
 team must keep or accept:
 
-* ``pclk`` must not be faster than 10 ns (section `Clocks`_). Release 1.0's
-  upper limit of 20 ns (finding C-2 of the *Design review*) is gone in
-  release 1.1.
+* ``pclk`` must not be faster than 10 ns, and ``clk`` must run at least twice
+  as fast as ``pclk`` (section `Clocks`_). Release 1.0's upper limit of 20 ns
+  (finding C-2 of the *Design review*) is gone in release 1.1.
 * Eight labels that each start 38 segments on the same line, in the same
   clocks, miss the line bound at any depth of the lane's buffer (finding C-3).
   They need 304 beats of the one-beat-a-clock stream within about 38 clocks,
-  and their render takes about 2% longer than 2N + 128 clocks a scanline. No
-  beat is lost, and the stream stalls behind the beats that wait. The
-  workload of eight text labels, with up to 38 new segments on one line, met
-  the bound at 100.00% in the bench of the top's whole sign-off run at
-  ``2d33c73``.
+  and each label takes up to about 270 clocks longer (304 beats at one a
+  clock where 38 clocks were due). No beat is lost, and the stream stalls
+  behind the beats that wait. The workload of eight text labels, with up to
+  38 new segments on one line, met the bound at 100.00% in the bench of the
+  top's whole sign-off run at ``2d33c73``.
 * The static drop was analysed for the assumed bumps only (section
   `Supplies`_). A coarser bump pitch, a smaller pad or a package that does
   not hold the bumps at the supply needs a new drop analysis of the top. How

@@ -17,7 +17,8 @@ Top ports
 =================  ===  =====  ==========  ================================================
 Port               Dir  Width  Clock       Meaning
 =================  ===  =====  ==========  ================================================
-``clk``            in   1                  core clock, 888.8 ps (1.125 GHz) at the fastest
+``clk``            in   1                  core clock, 1.125 GHz at most, and at least twice
+                                            the ``pclk`` frequency
 ``rst_n``          in   1      async       core reset, active low
 ``pclk``           in   1                  APB clock, 10 ns or slower, no upper limit
 ``presetn``        in   1      async       APB reset, active low
@@ -75,12 +76,15 @@ a box may reach past the right or bottom edge of the frame.
 ``vout`` carries the same beats in the same order, one output beat for each
 input beat, with ``vout_sof`` and ``vout_eol`` copied. A beat leaves 18
 clocks after it is accepted when nothing waits. Pixels that no box
-shows pass unchanged. ``vin_ready`` may be low while the core is in reset,
-while ``vout_ready`` = 0 has filled the pipeline, for a few clocks at each
-``vin_sof`` while the last frame's beats leave the pipeline, or while more
-overlay reads are due than one a clock (*gazipur-osd specification*, section
-*Compositor and read path*). The output never shows a wrong pixel to keep the
-rate.
+shows pass unchanged.
+
+``vin_ready`` is 0 while the core is in reset. It also falls in three cases.
+While ``vout_ready`` = 0 holds the pipeline, the pipeline stops whole, gaps
+included, so ``vin_ready`` falls once the two-entry input buffer is full. At
+each ``vin_sof`` it falls for a few clocks while the last frame's beats leave
+the pipeline. And it falls while more overlay reads are due than one a clock
+(*gazipur-osd specification*, section *Compositor and read path*). The output
+never shows a wrong pixel to keep the rate.
 
 
 Segment stream
@@ -185,16 +189,19 @@ in the core domain and are reached through a bridge in the ``pclk`` domain.
 Access timing
 ~~~~~~~~~~~~~
 
-An access has the usual setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and
-an access phase that lasts until ``apb_pready`` = 1. While both domains are out
-of reset an access takes seven ``pclk`` cycles, setup phase included (five wait
-states), and one more when the clocks' phases fall badly. PREADY never rises
-more than 8 ``pclk`` cycles after the access phase begins. Back-to-back
-accesses follow at the same rate, because the bridge starts the next request
-only once it has seen the last acknowledge fall and PENABLE low. ``apb_prdata``
-is the register value in the cycle where PREADY = 1 on a read, and 0 at every
-other time. PREADY is 1 only in the last cycle of an access phase, and
-PSLVERR only together with PREADY.
+An access has the usual setup phase (``apb_psel`` = 1, ``apb_penable`` = 0)
+and an access phase that lasts until ``apb_pready`` = 1. While both domains
+are out of reset an access takes seven ``pclk`` cycles, setup phase included
+(five wait states), and one more when the clocks' phases fall badly. PREADY
+never rises more than 8 ``pclk`` cycles after the access phase begins. These
+counts, and every bound in ``pclk`` cycles below, need ``clk`` to run at least
+twice as fast as ``pclk``, because the register file's side of the handshake
+takes about four ``clk`` cycles. Back-to-back accesses follow at the same
+rate, because the bridge starts the next request only once it has seen the
+last acknowledge fall and PENABLE low. ``apb_prdata`` is the register value in
+the cycle where PREADY = 1 on a read, and 0 at every other time. PREADY is 1
+only in the last cycle of an access phase, and PSLVERR only together with
+PREADY.
 
 While the bridge sees the core reset, an access completes after two wait
 states with PSLVERR = 1, read data 0 and no effect, and so does an access that
@@ -202,27 +209,32 @@ saw it at any ``pclk`` edge from its setup phase on. The core holds the reset
 level for the bridge up until the bridge's copy of it has come back, so the
 bridge sees every core reset, however short, at any ``pclk`` period. An access
 already passed to the core when the reset begins ends with PSLVERR at most
-four ``pclk`` cycles after the reset begins (six if it begins less than eight
-cycles after an earlier core reset ended), unless it completed before it.
-Accesses also end with PSLVERR for up to four ``pclk`` cycles after the core
-has left reset (eight after a reset close behind another). For any ``pclk`` period from 10 ns up, with no upper limit,
-and at any phase against ``clk``, an access that overlaps a core reset (from
-its setup phase to its PREADY) either completes before the reset with OKAY and
-its effect, or ends with PSLVERR and has no effect on the register file. No
-access hangs, and no write lands behind a PSLVERR. The core leaves reset
-without ``pclk``: a stopped ``pclk``, or ``presetn`` held low, never holds the
-video path or the lanes in reset; only the register file then takes no
-request until the bridge has seen the reset. While ``presetn`` is asserted,
-PREADY stays 0 and no access completes. The bridge leaves reset on the second
-rising edge of ``pclk`` after ``presetn`` rises and first samples the port on
-the third, so an access whose setup phase is in the first cycle after the
-release takes one cycle more than usual. It completes normally, unless a core
-reset came while ``presetn`` was asserted: the bridge then sees that reset
-first, and the access ends with PSLVERR. No access
-takes effect twice.
+four ``pclk`` cycles and two ``clk`` cycles after ``rst_n`` falls (six and two
+if the reset begins less than eight ``pclk`` cycles after an earlier core
+reset ended), unless it completed before it. Accesses also end with PSLVERR
+for up to four ``pclk`` cycles after the core has left reset (eight after a
+reset close behind another). A core reset that came while ``presetn`` was
+asserted, or whose handshake a ``presetn`` pulse cut, counts for these bounds
+as ending four ``pclk`` cycles after ``presetn`` rises. For any ``pclk``
+period from 10 ns up, with no upper limit, and at any phase against ``clk``,
+an access that overlaps a core reset (from its setup phase to its PREADY)
+either completes before the reset with OKAY and its effect, or ends with
+PSLVERR and has no effect on the register file. No access hangs, and no write
+lands behind a PSLVERR. The core leaves reset without ``pclk``: a stopped
+``pclk``, or ``presetn`` held low, never holds the video path or the lanes in
+reset; only the register file then takes no request until the bridge has seen
+the reset. An access whose PREADY is already 1 when ``presetn`` falls
+completes at the first ``pclk`` edge after the fall. After that edge, and
+while ``presetn`` is asserted, PREADY is 0 and no access completes. The bridge
+leaves reset on the second rising edge of ``pclk`` after ``presetn`` rises and
+first samples the port on the third, so an access whose setup phase is in the
+first cycle after the release takes one cycle more than usual. It completes
+normally, unless a core reset came while ``presetn`` was asserted: the bridge
+then sees that reset first, and the access ends with PSLVERR. No access takes
+effect twice.
 
 ``apb_paddr[1:0]`` are ignored. Unmapped addresses read 0 and ignore writes,
-with PSLVERR = 0. Unused bits read 0 and ignore writes. Every register resets
+with PSLVERR = 0. Writes to RO registers are ignored, with PSLVERR = 0. Unused bits read 0 and ignore writes. Every register resets
 to 0 on the core reset, and ``presetn`` resets none of them.
 
 Register map
@@ -380,16 +392,16 @@ Port                 Dir  Width  Meaning
 ``scan_out``         out  2      chain outputs, 0 until stitched
 ===================  ===  =====  ================================================================
 
-``lane_busy`` is 1 from the cycle the lane takes a label's first beat until its
-last ``wr_`` beat has been sent, and during the clear after a reset. The
-crossbar takes every beat that holds a credit, so the label's last words are in
-the spine by then. Credits still on their way back are counted when they
-arrive, and contention in the crossbar does not lengthen the label. When busy
-falls, at most the label's last few words (on its last line) can still wait in
-the crossbar or a bank-write buffer, for a few tens of clocks at the most,
-because reads take a bank for one clock at a time. A later label for the same
-box reaches those words' addresses only on its own last line, thousands of
-clocks later, so the later label always wins. STATUS reading all zero
+``lane_busy`` is 1 from the cycle the lane takes a label's first beat until
+its last ``wr_`` beat has been sent, and during the clear after a reset. The
+crossbar takes every beat that holds a credit, so the label's last words are
+in the spine by then. Credits still on their way back are counted when they
+arrive, and contention in the crossbar can add a few clocks to a label. When
+busy falls, at most the label's last few words (on its last line) can still
+wait in the crossbar or a bank-write buffer, for a few tens of clocks at the
+most, because reads take a bank for one clock at a time. A later label for the
+same box reaches those words' addresses only on its own last line, thousands
+of clocks later, so the later label always wins. STATUS reading all zero
 therefore means that every word has left the lanes, not that every word is in
 its bank; a core reset within those few clocks can lose the last words of a
 label.
@@ -493,7 +505,8 @@ a label cut by a core reset                         its box keeps the lines writ
 an error event and a W1C of that bit in one clock   the bit stays set
 a LANE_CYCLES read in the clock it is updated       returns the value before the update
 APB access that overlaps a core reset               completes before it, or with PSLVERR = 1, read data 0, no effect
-APB access during ``presetn``                       does not complete, PREADY stays 0
+APB access during ``presetn``                       completes at the first ``pclk`` edge after the fall if its PREADY
+                                                    is already 1, otherwise does not complete, PREADY 0
 box register write in mid-frame                     takes effect at the next ``vin_sof`` beat to enter the pipeline
 box register write in the clock the ``vin_sof``     the active set takes the value before the write, the write shows
 beat enters the pipeline                            a frame later

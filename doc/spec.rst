@@ -221,12 +221,19 @@ against ``clk``, an APB access that overlaps a core reset, from its setup
 phase to its PREADY, either completes before the reset with OKAY and its
 effect, or ends with PSLVERR and has no effect on the register file. No access
 hangs, and no write lands behind a PSLVERR. While ``pclk`` runs, such an
-access ends at most four ``pclk`` cycles after the core reset begins, or its
-setup phase if that is later. It takes up to six when the reset begins less
-than eight cycles after an earlier one ended, because the copy of the earlier
-one must fall first. An access whose setup phase begins up to four ``pclk``
-cycles after the core reset ends may also end with PSLVERR (eight after a
-reset close behind another), and then has no effect either.
+access ends at most four ``pclk`` cycles and two ``clk`` cycles after
+``rst_n`` falls, or after its setup phase if that is later. The two ``clk``
+cycles are the flag's delay, which rises at the second ``clk`` edge after the
+fall, so a ``pclk`` edge within them misses it. It takes up to six ``pclk``
+cycles and two ``clk`` cycles when the reset begins less than eight ``pclk``
+cycles after an earlier one ended, because the copy of the earlier one must
+fall first. An access whose setup phase begins up to four ``pclk`` cycles
+after the core reset ends may also end with PSLVERR (eight after a reset close
+behind another), and then has no effect either. A core reset that came while
+``presetn`` was asserted, or whose handshake a ``presetn`` pulse cut, counts
+for these bounds as ending four ``pclk`` cycles after ``presetn`` rises. These
+bounds in ``pclk`` cycles hold while ``clk`` runs at least twice as fast as
+``pclk``.
 
 The ``pclk`` synchronizer of the level is cleared by the APB reset. While
 ``presetn`` is asserted the copy reads low, and a flag that rises waits for
@@ -245,10 +252,10 @@ level, which could see the shortest reset late or miss it, so it needed a
 The top-level ports stop transfers from the third ``clk`` edge after ``rst_n``
 falls (``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). A beat
 transferred up to that edge is lost with the rest of the core's state. After
-``rst_n``
-rises the spine units leave reset 43 ``clk`` edges later and the slices one
-edge after them. The bridge stops completing accesses from the first ``pclk``
-edge after ``presetn`` falls.
+``rst_n`` rises the spine units leave reset 43 ``clk`` edges later and the
+slices one edge after them. An access whose PREADY is already 1 when
+``presetn`` falls completes at the first ``pclk`` edge after the fall. After
+that edge, and while ``presetn`` is asserted, no access completes.
 
 A reset of one domain leaves the other running:
 
@@ -287,10 +294,10 @@ the intake looks at the oldest beat and forwards it, drops it, or holds it,
 following the per-box rules of *gazipur-osd interface* (section *Segment
 stream*). A label's first beat binds its box to the lowest-numbered idle lane.
 The intake counts a lane as engaged from that clock until the label is closed,
-every credit of the lane is back and the lane's ``lane_busy`` has been seen low
-for three clocks. The margin covers a lane whose busy flag rises a few clocks
-after the first beat was sent. The box is held for as long as its lane is
-engaged, so a second label for the box waits and always finishes last.
+every credit of the lane is back and the lane's ``lane_busy`` has been seen
+low for three clocks. The margin covers a lane whose busy flag rises a few
+clocks after the first beat was sent. The box is held for as long as its lane
+is engaged, so a second label for the box waits and always finishes last.
 
 Forwarded beats go up the spine on one 64-bit segment bus (``seg_data``,
 ``seg_last``, ``seg_box``) with a valid for each lane. A beat accepted at the
@@ -303,9 +310,10 @@ segments during the line before, while other lanes take their own bursts. With
 reached 101.7% of the line bound, and with 32 it meets it. The buffer costs
 about 950 um2 of a slice's cells. Note that no buffer depth serves every case:
 eight labels that each start 38 segments on the same line in the same clocks
-need 304 beats of the one-beat-a-clock stream within about 38 clocks, and miss
-the bound by about 2%. Beats that cannot be forwarded stall the stream behind
-them.
+need 304 beats of the one-beat-a-clock stream within about 38 clocks, so each
+label takes up to about 270 clocks longer than the bound (304 beats at one a
+clock where 38 clocks were due). Beats that cannot be forwarded stall the
+stream behind them.
 
 The stream cannot deadlock. A lane that waits for beats has emptied its buffer,
 so it holds all its credits, and a lane without credits is busy with passes or
@@ -514,9 +522,14 @@ A label's render cycles, as LANE_CYCLES reports them, run from the clock its
 first beat is accepted at the stream port to the clock the lane's busy flag is
 seen low. For a label sent alone to an idle lane they must be at most::
 
-    sum over lines L = 0 .. H - 1 of (2 N_L + 128)  +  F
+    sum over lines L = 0 .. H - 1 of (2 N_L + 128)  +  F  +  E
 
-F is the fixed latency of the intake, the spine and the drain of the last
+E is the number of empty segments in the label. The lane drops an empty
+segment when it arrives, so it cannot use that segment's start line to end
+pass 0 of a line, and it waits for the next segment with crossings, one clock
+for each empty segment. Firmware that follows the procedure of *gazipur-osd
+interface* (section *Segment format*) sends no empty segment, so E is 0. F is
+the fixed latency of the intake, the spine and the drain of the last
 writes. It is measured as the render cycles of a label of one empty segment
 minus 128 H, and must be at most 32 clocks. The testbench run ``lanes``
 reports each label's cycles against this bound, and the workload reports the
@@ -570,7 +583,9 @@ Box registers take effect at the next ``vin_sof`` beat. All box registers are
 copied into an active set as that beat moves from the two-entry input buffer
 into the pipeline, and the beat and the rest of its frame use the active set
 only. The beat first waits until the previous frame's beats have passed their
-last lookup of the active set, about 11 clocks when the pipeline is full.
+last lookup of the active set. With the pipeline full, as in gapless frames
+with ``vout_ready`` held at 1, the wait is exactly 11 clocks at each frame
+start.
 
 Each pixel shows the enabled box of lowest index that covers it and whose
 window equals the pixel's tag. If there is none, the pixel passes unchanged.
@@ -588,19 +603,22 @@ the largest possible, 15,352.
 
 For each window value only the lowest-index box that covers the beat can be
 shown, so only these boxes (at most one a window) need overlay words, whatever
-the tags. The compositor keeps two words of each box, by column parity, so that
-a box's next word can arrive while its current word is in use. A box's first
-word on a line is asked for when the beat that needs it leaves the box search,
-and each next word one word ahead of the beats that use it. One read goes out a
-clock, words needed by the waiting beat first, then words asked ahead, lowest
-box first in each. The video waits in a delay line as long as a read takes, so
-a beat and its coverage meet without a lookup at the end. A box needs a new
-word every four beats, so four boxes over one stretch of a line are served at
-full rate. Where more boxes meet, or the first words of several boxes are due
-in one clock, the beat waits and ``vin_ready`` falls, rather than show a wrong
-pixel. A return buffer of seven words, one for each delay slot that can have a
-read out, keeps output back-pressure off the bank pipeline, so
-``vout_ready`` = 0 never loses read data.
+the tags. The compositor keeps two words of each box, by column parity, so
+that a box's next word can arrive while its current word is in use. A box's
+first word on a line is asked for when the beat that needs it leaves the box
+search, and each next word one word ahead of the beats that use it. One read
+goes out a clock, words needed by the waiting beat first, then words asked
+ahead, lowest box first in each. The video waits in a delay line as long as a
+read takes, so a beat and its coverage meet without a lookup at the end. A box
+needs a new word every four beats, so four boxes over one stretch of a line
+are served at full rate when their indexes rise from left to right. In other
+orders a line can lose up to two clocks, because words asked ahead are served
+lowest box first and not in the order in which they are due. Where more boxes
+meet, or the first words of several boxes are due in one clock, the beat waits
+and ``vin_ready`` falls, rather than show a wrong pixel. A return buffer of
+seven words, one for each delay slot that can have a read out, keeps output
+back-pressure off the bank pipeline, so ``vout_ready`` = 0 never loses read
+data.
 
 8Kp60 needs 7,680 x 4,320 x 60 / 4 = 498 million beats a second, 44% of the
 clock. The compositor's unit testbench measured these rates on 28 lines of 512
@@ -608,7 +626,8 @@ pixels with ``vin_valid`` and ``vout_ready`` held high (run ``throughput`` at
 ``81e9325``, ``python3 scripts/unit_benches.py osd_compositor_tb``). The
 clocks count from the first beat accepted to the last, both included, and
 the first beat after idle costs one clock while the compositor's clock gate
-opens:
+opens. The compositor is idle when it holds no beat anywhere from its input
+buffer to ``vout``.
 
 ======================  =====  ======  =============
 Boxes over the stretch  Beats  Clocks  Beats a clock
@@ -962,8 +981,9 @@ setup and hold, every mode, SS and FF, 5% OCV  slack >= 0, per slice and flat   
 port budgets, drivers and loads                integration notes, this document     sign-off constraint and slack checks
 farthest overlay read                          6 cycles                             read-latency script, testbench
 lane cycles per scanline                       exactly 2N + 128                     ``osd_lane_tb.sv``
-label render cycles                            sum of (2N + 128) + F, F <= 32       runs ``lanes`` and ``workload``
+label render cycles                            sum of (2N + 128) + F + E, F <= 32   runs ``lanes`` and ``workload``
 video throughput                               one beat a clock, up to four boxes   runs ``workload``, ``backpressure``
+                                               with indexes rising left to right
 idle standard-cell power                       at most 15% of full load             power-ratio script, runs ``idle``, ``workload``
 SLVT share                                     at most 32% of cells a level         SLVT script
 static IR drop (estimate)                      top 2.0%, slice 1.0%                 sign-off IR check

@@ -127,7 +127,7 @@ reason = "asynchronous assertion, release through the APB clock's reset synchron
 scheme = "qualified"
 from = ["u_apb_bridge.write", "u_apb_bridge.word", "u_apb_bridge.wdata"]
 to = ["u_regs.write_q", "u_regs.word_q", "u_regs.wdata_q"]
-reason = "the bridge holds the access still from before it raises the request until the acknowledge returns; the core loads it on the synchronized request"
+reason = "the bridge holds the access still from before it raises the request until the acknowledge returns; the core loads it on the synchronized request. They also hold still when presetn cuts a request, because with clk at least twice the pclk frequency the register file takes the request before the cut lets them reload"
 
 [[crossing]]
 scheme = "qualified"
