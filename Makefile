@@ -368,13 +368,14 @@ final-top: eco-release final-slice
 	    PICTURE_RESOLUTION=0.2 openroad -exit flow/picture.tcl > $(TOP)/logs/picture_routed.log 2>&1)
 	@cat $(TOP_ECO)/reports/final/summary.txt
 
-# Timing of the APB domain, of the crossings and of the registers that the
-# ECO added or rewired, on release 1.0's and release 1.1's final top. It
+# Timing of the APB domain, of the crossings, of the registers that the ECO
+# added or rewired and of the ports that it drives anew, on release 1.0's and
+# release 1.1's final top. It
 # reads the final databases as they stand and rebuilds nothing.
 ECO_ENDPOINTS := $(addsuffix /D,u_reset_ctrl.u_core_reset_level.stage1$$_DFF_P_ u_reset_ctrl.u_core_reset_level.stage2$$_DFF_P_ \
   u_reset_ctrl.apb_reset_flag$$_DFF_P_ u_reset_ctrl.apb_reset_pend$$_DFF_P_ u_reset_ctrl.u_apb_reset_seen.stage1$$_DFF_P_ \
   u_reset_ctrl.u_apb_reset_seen.stage2$$_DFF_P_ u_reset_ctrl.apb_reset_echo$$_DFF_P_ u_apb_bridge.cut$$_DFF_P_ \
-  u_regs.armed$$_DFFE_PP_ u_apb_bridge.req$$_DFFE_PP_ u_apb_bridge.apb_pslverr$$_DFF_P_)
+  u_regs.armed$$_DFFE_PP_ u_apb_bridge.req$$_DFFE_PP_ u_apb_bridge.apb_pslverr$$_DFF_P_) seg_tready vin_ready
 .PHONY: eco-timing
 eco-timing:
 	@mkdir -p $(TOP_ECO)

@@ -59,7 +59,8 @@
       "+test=idle",
       "+test=short_edges",
       "+test=slow_pclk +pclk_ns=1000",
-      "+test=level_fall +pclk_ns=22"
+      "+test=level_fall +pclk_ns=22",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/spec.rst",

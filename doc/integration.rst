@@ -10,15 +10,16 @@ layout and views, which are listed in `Hand-off views`_. Ports, formats and
 registers are specified in *gazipur-osd interface*, and the design in
 *gazipur-osd specification*.
 
-Release 1.1 is release 1.0 with the ``pclk`` limit of finding C-2 removed,
-by a functional ECO on the routed top (top GDS ``88849806...``, the slice
-unchanged). Its top LEF is release 1.0's byte for byte, and the sections
-below that it changes say so: `Clocks`_, `Resets`_ and `Scan and test`_.
-Measured figures name the run that made them. Unless a figure says
-otherwise, it belongs to the layouts of release 1.0 (tag ``v1.0``, commit
-``932c66e``; the layouts of ``6a7f096``, top GDS ``43c38867...``, slice GDS
-``1412287e...``), and release 1.1's top gives the same within the figures'
-last digit or as its change record states (``runs/eco-release-1.1.rst``). Where a paragraph names ``81e9325`` (top GDS
+Release 1.1 is release 1.0 with the ``pclk`` limit of finding C-2 removed and
+the input ports closed from the fall of ``rst_n``, by a functional ECO on the
+routed top (top GDS ``7af7cfff...``, the slice unchanged). Its top LEF is
+release 1.0's byte for byte, and the sections below that it changes say so:
+`Clocks`_, `Resets`_ and `Scan and test`_. Measured figures name the run that
+made them. Unless a figure says otherwise, it belongs to the layouts of
+release 1.0 (tag ``v1.0``, commit ``932c66e``; the layouts of ``6a7f096``, top
+GDS ``43c38867...``, slice GDS ``1412287e...``), and release 1.1's top gives
+the same within the figures' last digit or as its change record states
+(``runs/eco-release-1.1.rst``). Where a paragraph names ``81e9325`` (top GDS
 ``11236f73...``, the same slice), its figure was not measured again on the
 release layouts, whose top was rebuilt after it; it comes from the final stage
 reports of the flow or from ``make clock-report`` on those layouts.
@@ -140,14 +141,22 @@ kit's SS Liberty asks for about 30 ps low on the flops' clear pin. The
 constraints bound each reset from its port to its synchronizer to one period
 of its clock and check no removal, because the release is synchronized.
 
-``clk`` must run while ``rst_n`` is asserted and from its release on. The
-ports stop transfers from the third ``clk`` edge after ``rst_n`` falls
-(``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). After ``rst_n``
-rises, the spine leaves reset 43 ``clk`` edges later and the slices one edge
-after it, and each lane then spends 128 clocks clearing its accumulators. A
-label sent meanwhile waits, so firmware needs no delay. ``pclk`` must run
-while ``presetn`` is asserted for the APB outputs to settle, and the bridge
-leaves reset on the second rising edge of ``pclk`` after ``presetn`` rises.
+``clk`` must run while ``rst_n`` is asserted and from its release on.
+``seg_tready`` and ``vin_ready`` fall as soon as ``rst_n`` falls, through the
+synchronizer's clear and two gates, and stay 0 until the spine has left reset,
+so no beat is taken and then lost, however short the pulse. At SS they fall
+0.36 ns (``seg_tready``) and 0.38 ns (``vin_ready``) after ``rst_n`` (``make
+eco-timing``, which enables the timer's arcs through clear pins for this path,
+on release 1.1's final top). The constraints time the path from the
+synchronizer's clock to the ports with the ports' budgets, and bound ``rst_n``
+only to the synchronizer, as before. ``vout_valid`` falls at the third ``clk``
+edge after the fall, and until then offers only beats computed before the
+reset. After ``rst_n`` rises, the spine leaves reset 43 ``clk`` edges later
+and the slices one edge after it, and each lane then spends 128 clocks
+clearing its accumulators. A label sent meanwhile waits, so firmware needs no
+delay. ``pclk`` must run while ``presetn`` is asserted for the APB outputs to
+settle, and the bridge leaves reset on the second rising edge of ``pclk``
+after ``presetn`` rises.
 
 A reset of one domain leaves the other running. For any ``pclk`` period from
 10 ns up, an APB access that overlaps a core reset, from its setup phase to

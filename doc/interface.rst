@@ -3,12 +3,15 @@ gazipur-osd interface
 
 ``gazipur_osd`` has four interfaces: video in and video out on ``core_clk``, a
 segment stream on ``core_clk`` and an APB3 register port on ``apb_clk``. Every
-top output comes straight from a flop, and every top input other than clocks,
-resets and scan goes first into a flop, except ``vout_ready``, which enables
-the clock gate of the video output register. The hardened slice ``osd_slice``
-talks to the spine only, through ports that are registered inside the slice.
-Clock limits, timing budgets, drivers, loads and pins are in *gazipur-osd
-integration notes*, and the reasons for them in *gazipur-osd specification*.
+top output comes straight from a flop except ``seg_tready`` and ``vin_ready``,
+which are their units' ready flops ANDed with a port enable of the reset
+control that falls at once with ``rst_n`` (*gazipur-osd specification*,
+section *Resets*). Every top input other than clocks, resets and scan goes
+first into a flop, except ``vout_ready``, which enables the clock gate of the
+video output register. The hardened slice ``osd_slice`` talks to the spine
+only, through ports that are registered inside the slice. Clock limits, timing
+budgets, drivers, loads and pins are in *gazipur-osd integration notes*, and
+the reasons for them in *gazipur-osd specification*.
 
 
 Top ports

@@ -249,13 +249,21 @@ them. Release 1.0 had only the plain two-flop synchronizer of the core reset
 level, which could see the shortest reset late or miss it, so it needed a
 ``pclk`` of 20 ns or less.
 
-The top-level ports stop transfers from the third ``clk`` edge after ``rst_n``
-falls (``seg_tready``, ``vin_ready`` and ``vout_valid`` at 0). A beat
-transferred up to that edge is lost with the rest of the core's state. After
-``rst_n`` rises the spine units leave reset 43 ``clk`` edges later and the
-slices one edge after them. An access whose PREADY is already 1 when
-``presetn`` falls completes at the first ``pclk`` edge after the fall. After
-that edge, and while ``presetn`` is asserted, no access completes.
+``seg_tready`` and ``vin_ready`` are 0 from the moment ``rst_n`` falls until
+the spine units leave reset, so the block takes no beat that the reset then
+loses, and a beat offered meanwhile waits. The units' own resets come from
+registers and reach their ready flops only at the third ``clk`` edge after the
+fall, so each ready is ANDed with a port enable that the reset control drives
+low from the reset synchronizer's output, which is cleared at once, and from
+the stretch register. The enable rises with the stretch's end, a clock before
+the units leave reset, and their ready flops rise a clock after that. A unit
+takes a beat only while its port's ready is 1. ``vout_valid`` falls at the
+third ``clk`` edge after the fall. Until then it offers only beats computed
+before the reset, and the receiver may take them as usual. After ``rst_n``
+rises the spine units leave reset 43 ``clk`` edges later and the slices one
+edge after them. An access whose PREADY is already 1 when ``presetn`` falls
+completes at the first ``pclk`` edge after the fall. After that edge, and
+while ``presetn`` is asserted, no access completes.
 
 A reset of one domain leaves the other running:
 

@@ -44,9 +44,13 @@ foreach {name filter} $groups {
   }
 }
 
-# Registers that the ECO added or rewired, by their data pins (APB_ENDPOINTS)
+# Registers that the ECO added or rewired, by their data pins, and ports
+# that it drives anew (APB_ENDPOINTS)
 foreach name $::env(APB_ENDPOINTS) {
   set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    set pins [get_ports -quiet $name]
+  }
   if {![llength $pins]} {
     puts $summary "$name not in this database"
     continue
@@ -60,6 +64,24 @@ foreach name $::env(APB_ENDPOINTS) {
     } else {
       puts $summary "$name $kind $corner no path"
     }
+  }
+}
+
+# rst_n through the core reset synchronizer's clear to the ports that it
+# closes. The timer traces no path through a clear pin unless told to, so
+# this is the delay alone, whatever the constraints say of it.
+set sta_preset_clear_arcs_enabled 1
+foreach port {seg_tready vin_ready} {
+  if {![llength [get_ports -quiet $port]]} {
+    continue
+  }
+  sta::with_output_to_variable report {
+    report_checks -path_delay max -corner slow -from [get_ports rst_n] -to [get_ports $port] -digits 1
+  }
+  if {[regexp {(\S+)\s+[v^] rst_n \(in\)} $report -> start] && [regexp {(\S+)\s+data arrival time} $report -> end]} {
+    puts $summary [format "rst_n to %s through the synchronizer's clear, slow: %.1f ps" $port [expr {$end - $start}]]
+  } else {
+    puts $summary "rst_n to $port through the synchronizer's clear, slow: no path"
   }
 }
 close $summary

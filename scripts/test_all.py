@@ -21,7 +21,9 @@ BESIDE = True
 STEPS = [
     ("model", "cd model && python3 -m pytest -q"),
     ("release 1.1 sources: the ECO's patches applied to a copy", "make eco-sources"),
-    ("unit benches", "python3 scripts/unit_benches.py --jobs 4", BESIDE),
+    ("unit benches on release 1.0's sources and on release 1.1's patched copy",
+     "python3 scripts/unit_benches.py --jobs 4 && "
+     "python3 scripts/unit_benches.py --jobs 4 --sources build/eco_1_1/src --out build/unit_1_1", BESIDE),
     ("sign-off gazipur_osd release 1.1: lock, design, bench, mutants, coverage",
      f"signoff run signoff/gazipur_osd_1_1.toml --only lock,design,bench,mutants,coverage -j {THREADS} "
      "--out build/signoff/ci_top_1_1",

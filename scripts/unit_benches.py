@@ -44,14 +44,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/unit")
     parser.add_argument("--jobs", default="4")
+    parser.add_argument("--sources", help="a folder with the rtl/ and tb/ to test, such as release 1.1's patched "
+                        "copy (default: the checkout's own)")
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
     args = parser.parse_args()
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
 
+    def source(path):
+        if not args.sources:
+            return path
+        found = Path(args.sources).resolve() / path
+        if not found.exists():
+            sys.exit(f"unit: {found} is missing")
+        return str(found)
+
     # lane stimulus from the lane's own generator
     for test in LANE_TESTS:
-        if run([sys.executable, "tb/unit/osd_lane_vectors.py", test, f"{args.out}/vectors/{test}"],
+        if run([sys.executable, source("tb/unit/osd_lane_vectors.py"), test, f"{args.out}/vectors/{test}"],
                out / f"vectors_{test}.log") != 0:
             print(f"FAIL vectors/{test}: generator failed, see {out}/vectors_{test}.log")
             return 1
@@ -62,7 +72,8 @@ def main():
         folder = out / top
         started = time.time()
         code = run(["verilator", "--binary", "--timing", "-j", args.jobs, "--timescale", "1ns/1ps", "-Wno-fatal",
-                    "--top-module", top, "-Mdir", str(folder), "-o", "sim", *sources, f"tb/unit/{top}.sv"],
+                    "--top-module", top, "-Mdir", str(folder), "-o", "sim", *map(source, sources),
+                    source(f"tb/unit/{top}.sv")],
                    out / f"{top}.build.log")
         if code != 0:
             print(f"FAIL {top}: build failed, see {out}/{top}.build.log")

@@ -11,15 +11,15 @@ def = "build/gazipur_osd/orfs/results/asap7/gazipur_osd/release_1_1/6_final.def"
 gds = "build/gazipur_osd/orfs/results/asap7/gazipur_osd/release_1_1/6_final.gds"
 
 # Release 1.1 is an ECO on release 1.0's final top (make eco-release). Its
-# added registers join the clock tree's sinks, and one inverter of the 1.0
-# netlist is gone.
+# added registers join the clock tree's sinks, and three inverters of the 1.0
+# netlist are gone.
 [frozen]
 start = "build/gazipur_osd/orfs/results/asap7/gazipur_osd/base/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["u_reset_ctrl.apb_reset_flag$_DFF_P_", "u_reset_ctrl.apb_reset_pend$_DFF_P_",
   "u_reset_ctrl.u_apb_reset_seen.stage1$_DFF_P_", "u_reset_ctrl.u_apb_reset_seen.stage2$_DFF_P_",
-  "u_apb_bridge.cut$_DFF_P_", "u_reset_ctrl.apb_reset_echo$_DFF_P_", "_087862_"]
-reason = "the release 1.1 fix of the core reset's crossing adds six registers on existing clock leaves and replaces the inverter before the level synchronizer's second stage"
+  "u_apb_bridge.cut$_DFF_P_", "u_reset_ctrl.apb_reset_echo$_DFF_P_", "_087862_", "_061663_", "_053226_"]
+reason = "the release 1.1 fix of the core reset's crossing adds six registers on existing clock leaves and replaces the inverter before the level synchronizer's second stage; its closing of the input ports replaces the inverters before seg_tready and vin_ready with gates"
 
 [[macro]]
 name = "osd_slice"

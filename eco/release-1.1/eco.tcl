@@ -1,6 +1,7 @@
 # Release 1.1 netlist change on the routed release 1.0 top: the core reset
 # level held for the APB side until its copy returns, the register file's
-# hold, and the bridge's cut flag. Names of the release 1.0 netlist; new
+# hold, the bridge's cut flag, and the input ports closed from the fall of
+# rst_n. Names of the release 1.0 netlist; new
 # registers are named as synthesis names them.
 
 set block [ord::get_db_block]
@@ -245,6 +246,43 @@ eco_connect eco_cut_n $echo SI
 eco_connect eco_echo_n $next_apb SI
 set ::eco_scan [list "$core_flop -> $flag -> $pend -> $seen1 -> $seen2 -> $next_core" \
   "$level2 -> $cut -> $echo -> $next_apb"]
+
+# Input ports: each ready, and each unit's acceptance, ANDed with the
+# reset control's port enable (synchronizer output and not core_reset). One
+# NOR3 of the inverted terms replaces each port's inverter, so that the
+# port keeps a single gate after its flop. The enable's terms come from
+# drivers of their own beside the reset control, since the port budgets
+# leave no room for the slew of the existing nets over 35 to 75 um.
+set sync_flop {u_reset_ctrl.u_core_reset_sync.stage2$_DFF_PN0_}
+eco_cell u_eco_sync_n BUFx3_ASAP7_75t_L $sync_flop
+eco_new_net eco_sync_n
+eco_connect _015787_ u_eco_sync_n A
+eco_connect eco_sync_n u_eco_sync_n Y
+eco_cell u_eco_core_reset INVx3_ASAP7_75t_L $core_flop
+eco_new_net eco_core_reset
+eco_connect $core_reset_n u_eco_core_reset A
+eco_connect eco_core_reset u_eco_core_reset Y
+set sync_n eco_sync_n
+set core_reset eco_core_reset
+set seg_ready_n _015765_
+set seg_ready net400
+set vin_ready_n _015788_
+set vin_ready net401
+set vin_accept _054262_
+
+eco_remove _061663_
+eco_cell u_eco_seg_ready NOR3x2_ASAP7_75t_L {u_intake.seg_tready$_DFF_P_}
+eco_connect $seg_ready_n u_eco_seg_ready A
+eco_connect $sync_n u_eco_seg_ready B
+eco_connect $core_reset u_eco_seg_ready C
+eco_connect $seg_ready u_eco_seg_ready Y
+
+eco_remove _053226_
+eco_cell u_eco_vin_ready NOR3x1_ASAP7_75t_L output401
+eco_connect $vin_ready_n u_eco_vin_ready A
+eco_connect $sync_n u_eco_vin_ready B
+eco_connect $core_reset u_eco_vin_ready C
+eco_connect $vin_ready u_eco_vin_ready Y $vin_accept B
 
 puts "eco: [llength $::eco_cells] cells added, [llength $::eco_removed] removed, [llength $::eco_nets] nets added, [llength $::eco_rewired] pins moved"
 foreach line $::eco_rewired {

@@ -1,26 +1,39 @@
 diff --git a/rtl/top/gazipur_osd.sv b/rtl/top/gazipur_osd.sv
-index 4eded9c..aaa65e6 100644
+index 4eded9c..6262694 100644
 --- a/rtl/top/gazipur_osd.sv
 +++ b/rtl/top/gazipur_osd.sv
-@@ -46,6 +46,7 @@ module gazipur_osd (
+@@ -46,6 +46,8 @@ module gazipur_osd (
    logic [7:0] slice_rst_n;
    logic       apb_rst_n;
    logic       apb_core_reset;
 +  logic       bridge_hold;
++  logic       ports_open;
  
    // bridge to register file
    logic        bridge_req;
-@@ -118,7 +119,8 @@ module gazipur_osd (
+@@ -118,9 +120,20 @@ module gazipur_osd (
      .compositor_rst_n(compositor_rst_n),
      .slice_rst_n     (slice_rst_n),
      .apb_rst_n       (apb_rst_n),
 -    .apb_core_reset  (apb_core_reset)
 +    .apb_core_reset  (apb_core_reset),
-+    .bridge_hold     (bridge_hold)
++    .bridge_hold     (bridge_hold),
++    .ports_open      (ports_open)
    );
  
++  // The input ports' readies are the units' ready registers, closed by the
++  // reset control from the moment rst_n falls until the units leave reset.
++  // Each unit takes a beat only while its port's ready is 1.
++  logic intake_tready;
++  logic compositor_vin_ready;
++
++  assign seg_tready = intake_tready && ports_open;
++  assign vin_ready = compositor_vin_ready && ports_open;
++
    osd_apb_bridge u_apb_bridge (
-@@ -145,6 +147,7 @@ module gazipur_osd (
+     .pclk       (pclk),
+     .rst_n      (apb_rst_n),
+@@ -145,6 +158,7 @@ module gazipur_osd (
      .clk          (clk),
      .rst_n        (regs_rst_n),
      .scan_en      (scan_en),
@@ -28,6 +41,26 @@ index 4eded9c..aaa65e6 100644
      .bridge_req   (bridge_req),
      .bridge_write (bridge_write),
      .bridge_word  (bridge_word),
+@@ -174,7 +188,8 @@ module gazipur_osd (
+     .rst_n       (intake_rst_n),
+     .scan_en     (scan_en),
+     .seg_tvalid  (seg_tvalid),
+-    .seg_tready  (seg_tready),
++    .port_open   (ports_open),
++    .seg_tready  (intake_tready),
+     .seg_tdata   (seg_tdata),
+     .seg_tuser   (seg_tuser),
+     .seg_tlast   (seg_tlast),
+@@ -227,7 +242,8 @@ module gazipur_osd (
+     .rst_n        (compositor_rst_n),
+     .scan_en      (scan_en),
+     .vin_valid    (vin_valid),
+-    .vin_ready    (vin_ready),
++    .port_open    (ports_open),
++    .vin_ready    (compositor_vin_ready),
+     .vin_data     (vin_data),
+     .vin_tag      (vin_tag),
+     .vin_sof      (vin_sof),
 diff --git a/rtl/top/osd_apb_bridge.sv b/rtl/top/osd_apb_bridge.sv
 index bdb59bc..d61683f 100644
 --- a/rtl/top/osd_apb_bridge.sv
@@ -89,6 +122,51 @@ index bdb59bc..d61683f 100644
            apb_pready <= 1'b1;
            apb_pslverr <= 1'b1;
          end else begin
+diff --git a/rtl/top/osd_compositor.sv b/rtl/top/osd_compositor.sv
+index fb3c344..01002f7 100644
+--- a/rtl/top/osd_compositor.sv
++++ b/rtl/top/osd_compositor.sv
+@@ -9,6 +9,7 @@ module osd_compositor (
+   input  logic              scan_en,
+ 
+   input  logic              vin_valid,
++  input  logic              port_open,
+   output logic              vin_ready,
+   input  logic [119:0]      vin_data,
+   input  logic [15:0]       vin_tag,
+@@ -92,6 +93,7 @@ module osd_compositor (
+     .rst_n     (rst_n),
+     .scan_en   (scan_en),
+     .vin_valid (vin_valid),
++    .port_open (port_open),
+     .vin_ready (vin_ready),
+     .vin_data  (vin_data),
+     .vin_tag   (vin_tag),
+diff --git a/rtl/top/osd_intake.sv b/rtl/top/osd_intake.sv
+index c9ffcc4..3e88364 100644
+--- a/rtl/top/osd_intake.sv
++++ b/rtl/top/osd_intake.sv
+@@ -7,8 +7,10 @@ module osd_intake (
+   input  logic        clk,
+   input  logic        rst_n,
+   input  logic        scan_en,
+-  // stream port
++  // stream port: seg_tready is the ready register; the port's ready is that
++  // register and port_open, and a beat is taken only while both are 1
+   input  logic        seg_tvalid,
++  input  logic        port_open,
+   output logic        seg_tready,
+   input  logic [63:0] seg_tdata,
+   input  logic        seg_tuser,
+@@ -60,7 +62,7 @@ module osd_intake (
+   logic        main_valid_next;
+   logic        skid_valid_next;
+ 
+-  assign accept = seg_tvalid && seg_tready;
++  assign accept = seg_tvalid && seg_tready && port_open;
+ 
+   always_comb begin
+     main_from_skid = 1'b0;
 diff --git a/rtl/top/osd_regs.sv b/rtl/top/osd_regs.sv
 index ed698de..4065363 100644
 --- a/rtl/top/osd_regs.sv
@@ -121,14 +199,18 @@ index ed698de..4065363 100644
        pending <= take;
        if (pending)
 diff --git a/rtl/top/osd_reset_ctrl.sv b/rtl/top/osd_reset_ctrl.sv
-index b4ab3c1..f2c74eb 100644
+index b4ab3c1..9b68a9f 100644
 --- a/rtl/top/osd_reset_ctrl.sv
 +++ b/rtl/top/osd_reset_ctrl.sv
-@@ -1,7 +1,10 @@
+@@ -1,7 +1,13 @@
  // Reset generation for both clock domains. The core reset is synchronized,
  // held for 40 more clocks by a stretch counter, and handed to every spine unit
- // and every slice from a register of its own. The APB domain takes presetn
+-// and every slice from a register of its own. The APB domain takes presetn
 -// through its own synchronizer and sees the core reset level through two flops.
++// and every slice from a register of its own. ports_open closes the stream
++// and video input ports from the moment rst_n falls, through the synchronizer's
++// asynchronous clear, until the stretch ends, since the units' own resets
++// reach their ready registers only two clocks after the fall. The APB domain takes presetn
 +// through its own synchronizer. It sees the core reset as a level that the
 +// core holds up until the APB domain's copy of it has come back, so that the
 +// bridge sees every core reset, however short against pclk, and the register
@@ -136,17 +218,18 @@ index b4ab3c1..f2c74eb 100644
  module osd_reset_ctrl (
    input  logic       clk,
    input  logic       rst_n,
-@@ -13,7 +16,8 @@ module osd_reset_ctrl (
+@@ -13,7 +19,9 @@ module osd_reset_ctrl (
    output logic       compositor_rst_n,
    output logic [7:0] slice_rst_n,
    output logic       apb_rst_n,
 -  output logic       apb_core_reset
 +  output logic       apb_core_reset,
-+  output logic       bridge_hold
++  output logic       bridge_hold,
++  output logic       ports_open
  );
  
    localparam logic [5:0] STRETCH_LAST = 6'd39;
-@@ -21,6 +25,10 @@ module osd_reset_ctrl (
+@@ -21,6 +29,10 @@ module osd_reset_ctrl (
    logic       core_rst_n_sync;
    logic [5:0] stretch_count;
    logic       core_reset;
@@ -157,7 +240,18 @@ index b4ab3c1..f2c74eb 100644
  
    // core reset synchronizer
    osd_reset_sync u_core_reset_sync (
-@@ -56,15 +64,54 @@ module osd_reset_ctrl (
+@@ -40,6 +52,10 @@ module osd_reset_ctrl (
+     end
+   end
+ 
++  // Low while the synchronizer's output is low or the stretch runs: the units
++  // leave reset a clock after the stretch ends, with their readies still low.
++  assign ports_open = core_rst_n_sync && !core_reset;
++
+   // one reset register per unit and per slice
+   always_ff @(posedge clk) begin
+     intake_rst_n <= !core_reset;
+@@ -56,15 +72,54 @@ module osd_reset_ctrl (
      .rst_n_out(apb_rst_n)
    );
  
@@ -216,3 +310,31 @@ index b4ab3c1..f2c74eb 100644
 +  );
 +
  endmodule
+diff --git a/rtl/top/osd_video_in.sv b/rtl/top/osd_video_in.sv
+index 3da9598..01c514a 100644
+--- a/rtl/top/osd_video_in.sv
++++ b/rtl/top/osd_video_in.sv
+@@ -1,10 +1,13 @@
+-// Two-entry input buffer of the compositor, so that vin_ready comes from a flop.
++// Two-entry input buffer of the compositor. vin_ready is its ready register;
++// the port's ready is that register and port_open, and a beat is taken only
++// while both are 1.
+ module osd_video_in (
+   input  logic         clk,
+   input  logic         rst_n,
+   input  logic         scan_en,
+ 
+   input  logic         vin_valid,
++  input  logic         port_open,
+   output logic         vin_ready,
+   input  logic [119:0] vin_data,
+   input  logic [15:0]  vin_tag,
+@@ -29,7 +32,7 @@ module osd_video_in (
+   logic [1:0]   entry_clk;
+   logic [137:0] entry [2];
+ 
+-  assign accept = vin_valid & vin_ready;
++  assign accept = vin_valid & vin_ready & port_open;
+   assign count_next = count + {1'b0, accept} - {1'b0, pop};
+ 
+   // occupancy and ready
