@@ -57,18 +57,21 @@ so at a lower ratio it could carry out an access that no master addressed to
 the block.
 
 ``clk`` must not run faster than 1.125 GHz. Sign-off's slack check of the
-top, with the slices by their views, leaves 18.1 ps of setup at SS and
-10.2 ps of hold at FF in ``func`` (release 1.1's record run at ``c9f4c0c``;
+top, with the slices by their views, leaves 17.9 ps of setup at SS and
+10.2 ps of hold at FF in ``func`` (release 1.1's record run at ``bb9042c``;
 release 1.0's release run gave 18.0 and 10.2). Flat timing of both levels
-leaves 25.5 ps of setup at SS and 9.6 ps of hold at FF (the project's flat
-timing check in ``make handoff``, on release 1.1's layouts, as on 1.0's). The slow Liberty view gives ``clk`` a minimum period of 878.84 ps.
+leaves 11.7 ps of setup at SS, on release 1.1's new path from
+``core_reset`` to ``seg_tready``, and 9.6 ps of hold at FF (the project's
+flat timing check in ``make handoff``, on release 1.1's layouts; 25.5 and
+9.6 ps on 1.0's). The slow Liberty view of release 1.1 gives ``clk`` a
+minimum period of 849.89 ps.
 
 ``pclk`` may run at any period from 10 ns up, at any phase against ``clk``,
 and may stop. Release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of
 the *Design review*): at 22 ns and slower its bridge could see the shortest
 core reset late, and a write then landed behind a PSLVERR. Release 1.1
 removes that limit (section `Resets`_). The Liberty views give ``pclk`` a
-minimum period of 919.88 ps at SS, but the constraints, and so the timing of
+minimum period of 1,018.87 ps at SS, but the constraints, and so the timing of
 the crossings, assume 10 ns: the chip's clock plan must not run ``pclk``
 faster than that.
 
@@ -356,7 +359,7 @@ the block has no memory built-in self-test.
 
 The project's scan shift check traced every chain in the final netlists of
 release 1.0 (``make signoff`` at ``932c66e``) and of release 1.1 (at
-``97cc255``) and flushed a pseudo-random stream through all 16 from an
+``bb9042c``) and flushed a pseudo-random stream through all 16 from an
 all-X start, in a four-state simulation at 10 ns, with both resets asserted
 for the first half of the stream and released for the second. Every chain
 shifted without error (``scripts/check_scan_shift.py``, the command of

@@ -1,8 +1,8 @@
 gazipur-osd release 1.1
 =======================
 
-Release 1.1 is release 1.0's hard block ``gazipur_osd`` with one fault
-fixed: release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of the
+Release 1.1 is release 1.0's hard block ``gazipur_osd`` with two faults
+fixed. Release 1.0 needed a ``pclk`` of 20 ns or less (finding C-2 of the
 *Design review*), because its APB bridge could see the shortest core reset
 late, or not at all, through a plain two-flop synchronizer of the reset
 level. A write could then land behind a PSLVERR, an access that began inside
@@ -12,16 +12,25 @@ that never came. Release 1.1 removes the limit: for any ``pclk`` period from
 reset either completes before it with OKAY and its effect, or ends with
 PSLVERR and has no effect (*gazipur-osd specification*, section *Resets*).
 
-The fix is a functional ECO on release 1.0's routed top. The slices, their
-GDS and their views are release 1.0's. The chip team receives the same kinds
-of files as for release 1.0, written again by ``make handoff``
-(*gazipur-osd integration notes*, section *Hand-off views*). The top's LEF is
-byte for byte release 1.0's.
+Release 1.0 also took beats at ``seg_tready`` and ``vin_ready`` for three
+``clk`` edges after ``rst_n`` fell, and the reset then lost them. After a
+short pulse the first beat of a label offered at once was lost and the rest
+dropped as strays. Release 1.1 holds both readies at 0 from the fall of
+``rst_n`` until the spine leaves reset, so a beat offered meanwhile waits.
 
-Release 1.1 is not released yet: the top's run with the release bars and
-``make signoff`` from a clean clone of the release commit are still to run,
-and the tag ``v1.1`` will name that commit. This note gives the state at
-the commit that adds it.
+Both fixes are a functional ECO on release 1.0's routed top. The slices,
+their GDS and their views are release 1.0's. The chip team receives the same
+kinds of files as for release 1.0, written again by ``make handoff``
+(*gazipur-osd integration notes*, section *Hand-off views*). The top's LEF is
+byte for byte release 1.0's. Two limits of use are new in the documents,
+although release 1.0 had them too: ``clk`` must run at least twice as fast as
+``pclk``, and the block's APB bounds in ``pclk`` cycles hold at that ratio
+(*gazipur-osd integration notes*, section *Clocks*).
+
+Release 1.1 is not released yet: ``make signoff`` with the release bars from
+a clean clone of the release commit is still to run, and the tag ``v1.1``
+will name that commit. This note gives the state at the commit that changes
+it.
 
 
 The change
@@ -37,14 +46,20 @@ access in which it saw the level (``cut`` in ``osd_apb_bridge``). The core
 never waits for ``pclk``, so a stopped ``pclk`` or ``presetn`` held low
 never holds the video path or the lanes in reset.
 
+The reset control also drives ``ports_open``, the reset synchronizer's
+output and not the stretch register, which falls through the synchronizer's
+asynchronous clear as soon as ``rst_n`` falls. Both readies, and the intake's
+and the video input's acceptance, are ANDed with it. So ``seg_tready`` and
+``vin_ready`` no longer come straight from a flop.
+
 The RTL change is ``eco/release-1.1/rtl.patch`` against release 1.0's
 frozen RTL, which stays in ``rtl/``. ``make`` rebuilds release 1.0's top,
 checks it against release 1.0's digests, and runs ``eco/release-1.1/eco.tcl``
-on its routed database: 22 cells added (six scan flops and 16 gates), one
-inverter removed, 13 nets rewired and 15 routed again, no placed cell moved,
+on its routed database: 26 cells added (six scan flops and 20 gates), three
+inverters removed, 19 nets rewired and 20 routed again, no placed cell moved,
 and fill laid again. The six new flops are on scan chains 6 and 15, in the
-segments of their clocks. A layout XOR of the two top GDS files finds 16
-windows of 10 um that differ, all in the spine's southern 100 um. The change
+segments of their clocks. A layout XOR of the two top GDS files finds 29
+windows of 10 um that differ, all at the spine's southern end. The change
 record is *Release 1.1 ECO on the routed top* (``runs/eco-release-1.1.rst``).
 
 
@@ -53,31 +68,38 @@ Verdicts
 
 - ``osd_slice``: **SIGNOFF PASS** with ``--release`` at ``d98ca82``, 29
   checks passed, 5 not applicable (frozen, antenna, rebuilt, levels,
-  faults). The slice is release 1.0's, and every figure is within 2% of its
-  record.
-- ``gazipur_osd`` 1.1: **SIGNOFF PASS** with ``--record`` at ``c9f4c0c``, 30 checks passed, 4 not applicable (antenna, rebuilt, faults, record). The run with the release bars is still to come.
-- The project's own checks on the 1.1 final netlists passed at ``97cc255``:
-  scan shift, reset from X, read latency, the slice's own testbench and
-  SLVT share; flat timing passed in ``make handoff``. The idle power ratio
-  was not run on 1.1.
+  faults), and again without the release bars at ``7d48c56``. The slice is
+  release 1.0's, and every figure is within 2% of its record.
+- ``gazipur_osd`` 1.1: **SIGNOFF PASS** with ``--record`` at ``bb9042c``, 30
+  checks passed, 4 not applicable (antenna, rebuilt, faults, record). The run
+  with the release bars is still to come.
+- The project's own checks on the 1.1 final netlists passed at ``bb9042c``:
+  scan shift, reset from X, read latency, the slice's own testbench, SLVT
+  share and the idle power ratio (2.87%); flat timing passed in ``make
+  handoff``.
 
 The run record is *Sign-off of release 1.1* (``runs/release-1.1.rst``).
 
 
-Tests of the fix
-----------------
+Tests of the fixes
+------------------
 
 ==================================================  ==========================  ==========================
-Test                                                Release 1.0's RTL           Release 1.1
+Test                                                Without the fix             Release 1.1
 ==================================================  ==========================  ==========================
-Bridge bench, ``+test=limits``, ``pclk`` of 10,     fails at every period (104  passes at every period,
-15, 20, 22, 30, 50, 100 and 1,000 ns                to 139 failures a period)   also with 1.8 ns of skew
-                                                                                between request and copy
-Five bad copies of the 1.1 RTL (in                  n/a                         each fails at one period
+Bridge bench, ``+test=limits``, ``pclk`` of 10,     fails at every period on    passes at every period,
+15, 20, 22, 30, 50, 100 and 1,000 ns                release 1.0's RTL (104 to   also with 1.8 ns of skew
+                                                    139 failures a period)      between request and copy
+Five bad copies of the C-2 change (in               n/a                         each fails at one period
 ``eco/release-1.1/bad``)                                                        or more
 Top bench, ``+test=slow_pclk`` (``pclk`` 1,000 ns)  n/a (not in 1.0's bench)    passes
 and ``+test=level_fall`` (22 ns), checked against
 a model of the reset level
+Top bench, ``+test=reset_ports``: core resets in    fails at the first edge     passes
+mid-traffic, second falls in the stretch, pulses    after a fall, and on copies
+of 1 to 600 ps followed by a label                  gated by one term only
+Intake unit bench, a beat offered at a closed port  fails on a copy without     passes
+                                                    the intake's gating
 ==================================================  ==========================  ==========================
 
 The bridge bench's runs are those of ``scripts/check_apb_limits.py``
@@ -89,23 +111,24 @@ Figures
 -------
 
 Release 1.1's top against release 1.0's, from sign-off's runs (1.0: its
-release run; 1.1: its record run):
+release run; 1.1: its record run at ``bb9042c``):
 
 ==========================================  ==================  ==================
 Figure                                      1.0                 1.1
 ==========================================  ==================  ==================
-``func`` setup at SS, TT, FF (ps)           +18.0, +119.1,      +18.1, +116.4,
-                                            +168.1              +166.4
+``func`` setup at SS, TT, FF (ps)           +18.0, +119.1,      +17.9, +116.2,
+                                            +168.1              +166.2
 ``func`` hold at SS, TT, FF (ps)            +32.8, +19.0,       +32.8, +19.0,
                                             +10.2               +10.2
 ``shift`` setup at SS (ns)                  +4.06               +4.06
-flat ``func`` setup SS / hold FF (ps)       +25.5 / +9.6        +25.5 / +9.6
-cells placed                                72,588              72,609
-cells at synthesis                          50,967              50,991
+flat ``func`` setup SS / hold FF (ps)       +25.5 / +9.6        +11.7 / +9.6
+cells placed                                72,588              72,611
+cells at synthesis                          50,967              50,834
 mutants caught, all / control               90% / 95%           93.3% / 95.0%
 lines / branches covered                    99.5% / 98.7%       99.5% / 98.7%
 power at TT on the workload (mW)            330.75              330.76
 drop on VDD / VSS                           1.52% / 1.19%       1.52% / 1.19%
+idle power against the workload             2.86%               2.87%
 ==========================================  ==================  ==================
 
 The slice's figures are release 1.0's (*gazipur-osd release 1.0*, section
@@ -115,12 +138,17 @@ The slice's figures are release 1.0's (*gazipur-osd release 1.0*, section
 Open items
 ----------
 
-The README's list of open items is the full one. Besides the release runs
+The README's list of open items is the full one. Besides the release run
 still to come, release 1.1 adds these:
 
 * The project's own positive equivalence proof of the 1.1 netlist did not
   decide. Sign-off's ``equiv`` and ``rtl`` checks passed.
+* The path from ``rst_n`` through the reset synchronizer's clear to the two
+  readies is not a constrained path (361 and 377 ps at SS).
+* The video input's own gating of its acceptance is checked by no test.
 * The empty net ``_052876_`` stays in the top's database.
 * In a four-state simulation from X, the two resets must be asserted
   together once at power-up (finding E-2).
-* DRC: the slice's draws checked 147 of its 228 windows (64.5%), the top's 1,120 of 2,295 (48.8%) for 1.1, counting release 1.0's draws only more than 30 um from the ECO's changes (``runs/drc-windows.txt``).
+* DRC: the slice's draws checked 159 of its 228 windows (69.7%), the top's
+  1,112 of 2,295 (48.5%) for 1.1, counting release 1.0's draws only more
+  than 30 um from the ECO's changes (``runs/drc-windows.txt``).

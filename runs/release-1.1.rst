@@ -2,13 +2,17 @@ Sign-off of release 1.1
 =======================
 
 Release 1.1 is the ECO of ``runs/eco-release-1.1.rst`` on release 1.0's
-routed top. Its layouts were built on a new machine with an empty build
-folder (``make final-views equiv-final-slice handoff`` at ``5c1daf1``, 64
-minutes at eight threads beside other runs) and came out byte for byte as in
-the previous build: slice GDS md5 ``1412287e...``, top GDS ``88849806...``.
-A clone at ``d98ca82`` with an empty build folder built the same layouts
-again in 22 minutes at six threads, up to the hand-off (``check_handoff``
-passed, 42 checksums).
+routed top, in two parts: the fix of finding C-2 (the core reset level held
+for the APB side until its copy returns) and the input ports closed from the
+fall of ``rst_n``. The C-2 part alone was signed off with ``--record`` at
+``c9f4c0c``. The port part was added at ``bb9042c``, and everything below
+that names no earlier commit is of the layouts with both parts.
+
+Those layouts were built on a new machine with an empty build folder. ``make
+final-views equiv-final-slice handoff`` at ``647e7df`` (about 30 minutes at
+eight threads) passed the base check and gave the slice GDS
+``1412287e...`` and, with the C-2 part alone, the top GDS ``88849806...``, as
+in the two builds before. With the port part the top GDS is ``7af7cfff...``.
 
 Runs
 ----
@@ -18,8 +22,16 @@ Run                                    Commit       Verdict
 =====================================  ===========  ==========================================================
 slice, ``--release -j 4``              ``d98ca82``  **SIGNOFF PASS**, 29 passed, 5 not applicable (frozen,
                                                     antenna, rebuilt, levels, faults), 88 minutes
-top 1.1, ``--record -j 11``            ``89cbf66``  SIGNOFF FAIL on ``levels`` alone, 116 minutes (below)
-top 1.1, ``--record -j 12``            ``c9f4c0c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna, rebuilt, faults, record), 89 minutes
+top 1.1 (C-2 part), ``--record -j 11``  ``89cbf66``  SIGNOFF FAIL on ``levels`` alone, 116 minutes (below)
+top 1.1 (C-2 part), ``--record -j 12``  ``c9f4c0c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
+                                                    rebuilt, faults, record), 89 minutes
+slice, ``-j 8``                        ``7d48c56``  **SIGNOFF PASS**, 29 passed, 5 not applicable, about 20 minutes
+                                                    (the slice reads none of the port part, which was not yet
+                                                    committed)
+top 1.1, ``--record -j 10``            ``bb9042c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
+                                                    rebuilt, faults, record), 51 minutes
+slice drc, ``--seed 31`` to ``34``,    ``bb9042c``  drc passed in each, 13 to 15 minutes
+``-j 2``
 =====================================  ===========  ==========================================================
 
 The slice's release run answers release 1.0's open item that ``--release``
@@ -33,26 +45,29 @@ found no finished run of the slice: ``fail osd_slice: no run of its own has
 judged this GDS``. Without the slice's run the top's power and drop left
 out the slices (17.44 mW, 0.53%), so that run's figures in
 ``runs/signoff.csv`` were wrong as well. Every other check passed. The top
-was run again with the slice's run in place. An earlier start at ``-j 6``,
-beside the slice's run, a clone's build and a CI run, was stopped after 64
-minutes, since drc alone would have taken more than two hours more.
+was run again with the slice's run in place. Since then the slice's run is
+left to finish before the top's starts.
 
-The top's record run, as it printed its checks (excerpt)::
+The top's record run with both parts, as it printed its checks (excerpt)::
 
-  PASS  frozen       7 of 7 items passed, 522 s
-  PASS  slack        42 of 42 items passed, 485 s
-  PASS  mutants      2 of 2 items passed, 1683 s
-  PASS  ir           2 of 2 items passed, 2316 s
-  PASS  drc          3 of 3 items passed, 5303 s
+  PASS  slack        42 of 42 items passed, 284 s
+  PASS  frozen       7 of 7 items passed, 330 s
+          note: placement: frozen.except allows 3 changes
+  PASS  equiv        6 of 6 items passed, 619 s
+  PASS  rtl          6 of 6 items passed, 649 s
+  PASS  mutants      2 of 2 items passed, 1428 s
+  PASS  ir           2 of 2 items passed, 1120 s
+  PASS  drc          3 of 3 items passed, 3060 s
   PASS  levels       1 of 1 items passed, 0 s
   SIGNOFF PASS gazipur_osd: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Its figures: ``func`` setup +18.1 ps at SS, +116.4 at TT, +166.4 at FF; hold
-+32.8 ps at SS, +19.0 at TT, +10.2 at FF; ``shift`` setup +4.06 ns at SS;
-330.76 mW at TT on the workload with the slices at their run's figure; drop
-1.52% on VDD (10.6 mV) and 1.19% on VSS; 72,609 placed cells; 22 cells added,
-1 removed, 0 moved. Every figure but the mutation score is within 2% of
-release 1.0's record, which this run replaced in ``runs/signoff.csv``.
+Its figures, with the C-2 part's record run in brackets: ``func`` setup
++17.9 ps at SS (+18.1), +116.2 at TT, +166.2 at FF; hold +32.8 ps at SS,
++19.0 at TT, +10.2 at FF (the same); ``shift`` setup +4.06 ns at SS; 330.76 mW
+at TT on the workload with the slices at their run's figure; drop 1.52% on
+VDD (10.6 mV at ``u_slice_4``) and 1.19% on VSS (8.3 mV); 72,611 placed cells
+(72,609); 50,834 cells at synthesis (50,991); 26 cells added, 3 removed, 0
+moved. This run replaced the C-2 part's record in ``runs/signoff.csv``.
 
 Mutation and coverage
 ---------------------
@@ -69,49 +84,62 @@ model and ``level_fall``
 
 Survivors before: 16, 21, 25 (all), 97 in the changed logic and 98
 (control). After: 21, 25 and 98 (``runs/mutant-survivors.rst``). Lines and
-branches covered: 99.5% and 98.7%, before and after.
+branches covered: 99.5% and 98.7%, before and after. With the port part the
+scores, the survivors and the coverage are the same (the record run at
+``bb9042c``, and CI's run of the same checks before it); no mutant of the new
+gating survived. A copy that gates the ports but not the units' acceptance
+passes the top's bench, since the units' own resets clear what they took two
+clocks later; the intake's unit testbench catches it (``tb/README.rst``).
 
 Own checks on the final netlists
 --------------------------------
 
-On release 1.1's final netlists, at ``97cc255``, the project's checks passed:
-scan shift (16 chains of 4,562 to 4,566 flops, 73,009 in all, flushed from X
-without error), reset from X, read latency (6 cycles for all 64 slice and
-bank pairs), the slice's own testbench (seeds 1 and 2) and SLVT share. The
-read latency check failed first on release 1.1: its bench wrote the first
-register right after the core reset, which 1.1 may answer with PSLVERR for
-up to eight ``pclk`` cycles. Its bench now waits ten cycles (in
-``eco/release-1.1/tb.patch``). The flat timing check passed in ``make
-handoff`` (``runs/flat-timing-1.1.txt``): ``func`` setup +25.5 ps at SS,
-+165.0 ps at FF, hold +17.1 ps at SS and +9.6 ps at FF; ``shift`` setup
-+4.00 ns at SS. The idle power ratio was not run on release 1.1.
+On the final netlists with both parts, at ``bb9042c``, the project's checks
+passed (``make -f scripts/checks.mk NETLIST_STAGE=final`` with the targets
+that ``make signoff`` runs): scan shift (16 chains of 4,562 to 4,566 flops,
+73,009 in all, flushed from X without error), reset from X, read latency (6
+cycles for all 64 slice and bank pairs), the slice's own testbench (seeds 1
+and 2), SLVT share, and, for the first time on release 1.1, the idle power
+ratio: 3.653 mW idle against 127.312 mW on the workload, 2.87% (at most
+15%). The read latency check failed first on the C-2 part: its bench wrote
+the first register right after the core reset, which 1.1 may answer with
+PSLVERR for up to eight ``pclk`` cycles. Its bench now waits ten cycles (in
+``eco/release-1.1/tb.patch``).
+
+The flat timing check passed in ``make handoff`` (``runs/flat-timing-1.1.txt``):
+``func`` setup +11.7 ps at SS, +164.3 ps at FF, hold +17.1 ps at SS and
++9.6 ps at FF; ``shift`` setup +4.02 ns at SS. The worst setup path at SS is
+the new one from ``core_reset`` to ``seg_tready``; with the C-2 part alone it
+was +25.5 ps, inside a slice, and that path is unchanged.
 
 DRC
 ---
 
 No run found a violation of a judged rule. ``scripts/drc_windows.py``
 names each window that a run drew, and ``scripts/drc_union.py`` writes the
-union per level (``runs/drc-windows.txt``, generated by it).
+union per level (``runs/drc-windows.txt``, generated by it from the window
+lists in ``runs/``).
 
 The slice's GDS is release 1.0's. Its release run and ``--seed`` draws 1 to
-7 and 15 (``signoff run signoff/osd_slice.toml --only drc --seed N -j 2``
-or ``-j 3``, 17 to 37 minutes each) checked 147 of its 228 windows (64.5%),
-and 81 were never checked. One window of seed 4, over a
-memory with nothing below M4, names no cell and is counted as unchecked.
-Fourteen earlier seeds of the slice, run before this machine was replaced,
-found nothing either, but their windows were not kept and are not counted.
+7 and 15 checked 147 of its 228 windows; their own window lists were not
+kept, and ``runs/drc-windows-slice-earlier.txt`` holds that union as the
+earlier union file gave it. Draws 31 to 34 (``signoff run
+signoff/osd_slice.toml --only drc --seed N -j 2``, 13 to 15 minutes each)
+added 12 windows, so 159 of 228 (69.7%) are checked and 69 never. Each draw
+picks about 46 windows and most fell on windows checked before, so the 90%
+that was aimed at would take many more draws. Three drawn windows, over
+memories with nothing below M4, name no cell and count as unchecked (one of
+seed 4, one each of seeds 32 and 34).
 
-For the top, release 1.1's first record run drew the same 459 windows as
-release 1.0's release run; the window files of the second, which draws with
-the same default seed, were not named again. Release 1.0's five draws (``runs/drc-windows-1.0.txt``)
-count for 1.1 only in windows that lie more than 30 um, the largest rule
-distance in the deck (the latch-up rule ``ACTIVE.LUP.1``), from every 10 um
-window that the XOR found changed; 150 windows are that close. Together the
-top's windows checked for 1.1 are 1,120 of 2,295 (48.8%), and 1,175 were never
-checked on 1.1's layout. The changed windows themselves meet 33 of the drc
-windows, of which the record run's draw checked 20. No ``--seed`` draw of the
-1.1 top was run: one takes about 75 minutes at 12 jobs, and the record run
-needed the cores.
+For the top, the record run with both parts drew 459 windows
+(``runs/drc-windows-top-1.1.txt``). Release 1.0's five draws
+(``runs/drc-windows-1.0.txt``) count for 1.1 only in windows that lie more
+than 30 um, the largest rule distance in the deck (the latch-up rule
+``ACTIVE.LUP.1``), from every 10 um window that the XOR found changed; 185
+windows are that close. Together the top's windows checked for 1.1 are
+1,112 of 2,295 (48.5%), and 1,183 were never checked on 1.1's layout. The
+changed windows themselves meet 52 of the drc windows, of which the record
+run's draw checked 28. No ``--seed`` draw of the 1.1 top was run.
 
 CI
 --
@@ -125,9 +153,9 @@ again in 1,550 s at three threads, beside the top's record run.
 Not done
 --------
 
-* The top's ``--release`` run, and ``make signoff`` from a clean clone of
-  the release commit. Each takes about two and a half hours at 12 jobs,
-  most of it the top's drc and the two mutation checks, and they did not fit
-  after the record run. So ``v1.1`` is not tagged.
-* The idle power ratio on release 1.1's netlists.
+* ``make signoff`` with ``--release`` from a clean clone of the release
+  commit, on the layouts with both parts, is the next run; until it has
+  passed, ``v1.1`` is not tagged.
+* CI has not run on the commits with the port part.
 * The project's own positive equivalence proof (``runs/eco-release-1.1.rst``).
+* DRC windows never checked (above).

@@ -5,19 +5,19 @@ gazipur_osd,bench_idle_start_ns,7771.8
 gazipur_osd,bench_line_bound_pct,100
 gazipur_osd,bench_workload_ns,17323.7
 gazipur_osd,bench_workload_start_ns,12591
-gazipur_osd,cell_area_um2,11238.3
+gazipur_osd,cell_area_um2,11238.8
 gazipur_osd,core_area_um2,222233
 gazipur_osd,die_area_um2,224277
 gazipur_osd,excepted_endpoints,215
 gazipur_osd,exceptions,11
-gazipur_osd,hold_slack_ns,0.010239
+gazipur_osd,hold_slack_ns,0.01024
 gazipur_osd,max_delays_ns,10.8888
 gazipur_osd,period_ns,0.8888
 gazipur_osd,power_mw,330.757
-gazipur_osd,setup_slack_ns,0.018123
-gazipur_osd,synth_cells,50991
+gazipur_osd,setup_slack_ns,0.017898
+gazipur_osd,synth_cells,50834
 gazipur_osd,timed_endpoints,66312
-gazipur_osd,wire_length_um,773154
+gazipur_osd,wire_length_um,773369
 osd_slice,bench_cycles,5329
 osd_slice,bench_idle_end_ns,11323.8
 osd_slice,bench_idle_start_ns,7771.8

@@ -946,3 +946,30 @@ The same layouts, after the bench and check changes since the release
      - 1.52%
      - 93.3% / 95.0%
      - 459 of 2,295, 0
+   * - release 1.1: whole, ``-j 8``, at ``7d48c56``
+     - slice
+     - PASS (29)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 90% / 100%
+     - 46 of 228, 0
+   * - release 1.1 with the port part: whole, ``--record``, at ``bb9042c``
+     - top 1.1
+     - PASS (30)
+     - +17.9
+     - +10.2
+     - 330.76
+     - 1.52%
+     - 93.3% / 95.0%
+     - 459 of 2,295, 0
+   * - drc alone, ``--seed 31`` to ``34``, at ``bb9042c``
+     - slice
+     - partial (1 each)
+     -
+     -
+     -
+     -
+     -
+     - 46, 45, 46, 45 of 228, 0
