@@ -98,8 +98,8 @@ a model of the reset level
 Top bench, ``+test=reset_ports``: core resets in    fails at the first edge     passes
 mid-traffic, second falls in the stretch, pulses    after a fall, and on copies
 of 1 to 600 ps followed by a label                  gated by one term only
-Intake unit bench, a beat offered at a closed port  fails on a copy without     passes
-                                                    the intake's gating
+Intake and compositor unit benches, beats offered   fail on copies without      pass
+at a closed port                                    the units' gating
 ==================================================  ==========================  ==========================
 
 The bridge bench's runs are those of ``scripts/check_apb_limits.py``
@@ -145,7 +145,9 @@ still to come, release 1.1 adds these:
   decide. Sign-off's ``equiv`` and ``rtl`` checks passed.
 * The path from ``rst_n`` through the reset synchronizer's clear to the two
   readies is not a constrained path (361 and 377 ps at SS).
-* The video input's own gating of its acceptance is checked by no test.
+* The intake's and the video input's own gating of their acceptance is
+  checked by their unit testbenches only, since the top's ports cannot show
+  it.
 * The empty net ``_052876_`` stays in the top's database.
 * In a four-state simulation from X, the two resets must be asserted
   together once at power-up (finding E-2).

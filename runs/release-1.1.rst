@@ -89,7 +89,8 @@ scores, the survivors and the coverage are the same (the record run at
 ``bb9042c``, and CI's run of the same checks before it); no mutant of the new
 gating survived. A copy that gates the ports but not the units' acceptance
 passes the top's bench, since the units' own resets clear what they took two
-clocks later; the intake's unit testbench catches it (``tb/README.rst``).
+clocks later; the intake's and the compositor's unit testbenches catch it
+(``tb/README.rst``).
 
 Own checks on the final netlists
 --------------------------------
