@@ -27,10 +27,10 @@ although release 1.0 had them too: ``clk`` must run at least twice as fast as
 ``pclk``, and the block's APB bounds in ``pclk`` cycles hold at that ratio
 (*gazipur-osd integration notes*, section *Clocks*).
 
-Release 1.1 is not released yet: ``make signoff`` with the release bars from
-a clean clone of the release commit is still to run, and the tag ``v1.1``
-will name that commit. This note gives the state at the commit that changes
-it.
+Release 1.1 is tag ``v1.1`` at commit ``a99dd33``: slice GDS md5
+``1412287e...`` (release 1.0's), top GDS ``7af7cfff...``. ``make signoff``
+with the release bars passed at both levels in a clone of that commit whose
+build folder started empty.
 
 
 The change
@@ -66,17 +66,18 @@ record is *Release 1.1 ECO on the routed top* (``runs/eco-release-1.1.rst``).
 Verdicts
 --------
 
-- ``osd_slice``: **SIGNOFF PASS** with ``--release`` at ``d98ca82``, 29
-  checks passed, 5 not applicable (frozen, antenna, rebuilt, levels,
-  faults), and again without the release bars at ``7d48c56``. The slice is
-  release 1.0's, and every figure is within 2% of its record.
-- ``gazipur_osd`` 1.1: **SIGNOFF PASS** with ``--record`` at ``bb9042c``, 30
-  checks passed, 4 not applicable (antenna, rebuilt, faults, record). The run
-  with the release bars is still to come.
-- The project's own checks on the 1.1 final netlists passed at ``bb9042c``:
+``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release`` from a
+clean clone of ``a99dd33``, 93 minutes:
+
+- ``osd_slice``: **SIGNOFF PASS**, 29 checks passed, 5 not applicable
+  (frozen, antenna, rebuilt, levels, faults). The slice is release 1.0's, and
+  every figure equals its record.
+- ``gazipur_osd`` 1.1: **SIGNOFF PASS**, 31 checks passed, 3 not applicable
+  (antenna, rebuilt, faults). Every figure equals the record of its
+  ``--record`` run at ``bb9042c``.
+- The project's own checks on the 1.1 final netlists passed: flat timing,
   scan shift, reset from X, read latency, the slice's own testbench, SLVT
-  share and the idle power ratio (2.87%); flat timing passed in ``make
-  handoff``.
+  share and the idle power ratio (2.87%). ``signoff/pending`` has no rows.
 
 The run record is *Sign-off of release 1.1* (``runs/release-1.1.rst``).
 
@@ -110,8 +111,8 @@ every sign-off run of the top.
 Figures
 -------
 
-Release 1.1's top against release 1.0's, from sign-off's runs (1.0: its
-release run; 1.1: its record run at ``bb9042c``):
+Release 1.1's top against release 1.0's, from sign-off's release runs (1.1's
+repeated its record run at ``bb9042c``):
 
 ==========================================  ==================  ==================
 Figure                                      1.0                 1.1
@@ -138,8 +139,7 @@ The slice's figures are release 1.0's (*gazipur-osd release 1.0*, section
 Open items
 ----------
 
-The README's list of open items is the full one. Besides the release run
-still to come, release 1.1 adds these:
+The README's list of open items is the full one. Release 1.1 adds these:
 
 * The project's own positive equivalence proof of the 1.1 netlist did not
   decide. Sign-off's ``equiv`` and ``rtl`` checks passed.

@@ -32,6 +32,9 @@ top 1.1, ``--record -j 10``            ``bb9042c``  **SIGNOFF PASS**, 30 passed,
                                                     rebuilt, faults, record), 51 minutes
 slice drc, ``--seed 31`` to ``34``,    ``bb9042c``  drc passed in each, 13 to 15 minutes
 ``-j 2``
+``make signoff``, ``--release``,       ``a99dd33``  **SIGNOFF PASS** at both levels: slice 29 passed, 5 not
+clean clone, empty build folder                     applicable; top 31 passed, 3 not applicable (antenna,
+                                                    rebuilt, faults); own checks passed; 93 minutes
 =====================================  ===========  ==========================================================
 
 The slice's release run answers release 1.0's open item that ``--release``
@@ -68,6 +71,39 @@ at TT on the workload with the slices at their run's figure; drop 1.52% on
 VDD (10.6 mV at ``u_slice_4``) and 1.19% on VSS (8.3 mV); 72,611 placed cells
 (72,609); 50,834 cells at synthesis (50,991); 26 cells added, 3 removed, 0
 moved. This run replaced the C-2 part's record in ``runs/signoff.csv``.
+
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_THREADS=12 SIGNOFF_ARGS=--release`` ran in
+a clone of ``a99dd33`` whose build folder started empty, and took 92 minutes
+41 seconds, beside a CI run for its first 15. It built both levels from RTL
+to GDS, release 1.0's top and the ECO on it (slice GDS ``1412287e...``, top
+GDS ``7af7cfff...``, as in this session's build), wrote the hand-off
+(``check_handoff`` passed, 42 checksums), and ran the sign-off command on the
+slice and then the top, with the project's own checks beside them:
+
+=========================================  ================================================
+Check                                      Result
+=========================================  ================================================
+``osd_slice``, ``--release``               **SIGNOFF PASS**, 29 passed; not applicable:
+                                           frozen, antenna, rebuilt, levels, faults
+``gazipur_osd`` 1.1, ``--release``         **SIGNOFF PASS**, 31 passed (``record`` among
+                                           them, 21 of 21 figures); not applicable:
+                                           antenna, rebuilt, faults
+flat timing                                PASS, ``func`` setup +11.7 ps SS, hold +9.6 ps FF
+scan shift, reset, read latency            PASS
+slice testbench on its netlist, SLVT       PASS
+idle power ratio                           PASS, 2.87%
+``signoff/pending``                        no rows
+=========================================  ================================================
+
+Every figure of both levels equals its record: the top's ``func`` setup
++17.9 ps at SS, +116.2 at TT, +166.2 at FF, hold +32.8, +19.0 and +10.2 ps,
+``shift`` setup +4.06 ns, 330.76 mW, drop 1.52%, mutants 93.3% and 95.0%;
+the slice's setup +36.5 ps at SS, hold +10.8 ps at FF, 39.16 mW, drop 0.57%.
+The command's output is in ``runs/signoff-1.1-excerpts.txt``. The tag
+``v1.1`` names ``a99dd33``.
 
 Mutation and coverage
 ---------------------
@@ -145,18 +181,13 @@ run's draw checked 28. No ``--seed`` draw of the 1.1 top was run.
 CI
 --
 
-From a clean clone at ``718de6b`` with an empty HOME, ``.ci/run`` passed its
-17 steps in 1,688 s at four threads, on a machine loaded to 20 to 27 by the
-runs above; the top's mutation step took 1,320 s of it. It was not timed on
-an idle machine. From a clean clone at ``855a83b``, with an empty HOME, the 17 steps passed
-again in 1,550 s at three threads, beside the top's record run.
+From a clean clone at ``a99dd33`` with an empty HOME, ``.ci/run`` passed its
+17 steps in 902 s (15 minutes) at three threads, beside the release run's
+layout build at eight. Earlier, at ``718de6b`` and ``855a83b``, it took
+1,688 s and 1,550 s beside other runs. It was not timed on an idle machine.
 
 Not done
 --------
 
-* ``make signoff`` with ``--release`` from a clean clone of the release
-  commit, on the layouts with both parts, is the next run; until it has
-  passed, ``v1.1`` is not tagged.
-* CI has not run on the commits with the port part.
 * The project's own positive equivalence proof (``runs/eco-release-1.1.rst``).
-* DRC windows never checked (above).
+* DRC windows never checked (above), and no ``--seed`` draw of the 1.1 top.

@@ -973,3 +973,21 @@ The same layouts, after the bench and check changes since the release
      -
      -
      - 46, 45, 46, 45 of 228, 0
+   * - release 1.1: ``make signoff``, ``--release``, clean clone of ``a99dd33`` (``v1.1``)
+     - slice
+     - PASS (29)
+     - +36.5
+     - +10.8
+     - 39.16
+     - 0.57%
+     - 90% / 90% (the top's bench alone)
+     - 46 of 228, 0
+   * - release 1.1: ``make signoff``, ``--release``, clean clone of ``a99dd33`` (``v1.1``)
+     - top 1.1
+     - PASS (31)
+     - +17.9
+     - +10.2
+     - 330.76
+     - 1.52%
+     - 93.3% / 95.0%
+     - 459 of 2,295, 0
