@@ -146,7 +146,7 @@ of its clock and check no removal, because the release is synchronized.
 
 ``clk`` must run while ``rst_n`` is asserted and from its release on.
 ``seg_tready`` and ``vin_ready`` fall as soon as ``rst_n`` falls, through the
-synchronizer's clear and two gates, and stay 0 until the spine has left reset,
+synchronizer's clear and one gate, and stay 0 until the spine has left reset,
 so no beat is taken and then lost, however short the pulse. At SS they fall
 0.36 ns (``seg_tready``) and 0.38 ns (``vin_ready``) after ``rst_n`` (``make
 eco-timing``, which enables the timer's arcs through clear pins for this path,

@@ -97,8 +97,9 @@ Top bench, ``+test=slow_pclk`` (``pclk`` 1,000 ns)  n/a (not in 1.0's bench)    
 and ``+test=level_fall`` (22 ns), checked against
 a model of the reset level
 Top bench, ``+test=reset_ports``: core resets in    fails at the first edge     passes
-mid-traffic, second falls in the stretch, pulses    after a fall, and on copies
-of 1 to 600 ps followed by a label                  gated by one term only
+mid-traffic, second falls in the stretch, pulses    after a fall, and on
+of 1 to 600 ps followed by a label                  copies gated by one term
+                                                    only
 Intake and compositor unit benches, beats offered   fail on copies without      pass
 at a closed port                                    the units' gating
 ==================================================  ==========================  ==========================
@@ -151,6 +152,6 @@ The README's list of open items is the full one. Release 1.1 adds these:
 * The empty net ``_052876_`` stays in the top's database.
 * In a four-state simulation from X, the two resets must be asserted
   together once at power-up (finding E-2).
-* DRC: the slice's draws checked 159 of its 228 windows (69.7%), the top's
-  1,112 of 2,295 (48.5%) for 1.1, counting release 1.0's draws only more
+* DRC: the slice's draws checked 162 of its 228 windows (71.1%), the top's
+  1,262 of 2,295 (55.0%) for 1.1, counting release 1.0's draws only more
   than 30 um from the ECO's changes (``runs/drc-windows.txt``).

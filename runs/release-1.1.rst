@@ -17,25 +17,26 @@ in the two builds before. With the port part the top GDS is ``7af7cfff...``.
 Runs
 ----
 
-=====================================  ===========  ==========================================================
-Run                                    Commit       Verdict
-=====================================  ===========  ==========================================================
-slice, ``--release -j 4``              ``d98ca82``  **SIGNOFF PASS**, 29 passed, 5 not applicable (frozen,
-                                                    antenna, rebuilt, levels, faults), 88 minutes
-top 1.1 (C-2 part), ``--record -j 11``  ``89cbf66``  SIGNOFF FAIL on ``levels`` alone, 116 minutes (below)
-top 1.1 (C-2 part), ``--record -j 12``  ``c9f4c0c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
-                                                    rebuilt, faults, record), 89 minutes
-slice, ``-j 8``                        ``7d48c56``  **SIGNOFF PASS**, 29 passed, 5 not applicable, about 20 minutes
-                                                    (the slice reads none of the port part, which was not yet
-                                                    committed)
-top 1.1, ``--record -j 10``            ``bb9042c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
-                                                    rebuilt, faults, record), 51 minutes
-slice drc, ``--seed 31`` to ``34``,    ``bb9042c``  drc passed in each, 13 to 15 minutes
-``-j 2``
-``make signoff``, ``--release``,       ``a99dd33``  **SIGNOFF PASS** at both levels: slice 29 passed, 5 not
-clean clone, empty build folder                     applicable; top 31 passed, 3 not applicable (antenna,
-                                                    rebuilt, faults); own checks passed; 93 minutes
-=====================================  ===========  ==========================================================
+============================================  ===========  ==========================================================
+Run                                           Commit       Verdict
+============================================  ===========  ==========================================================
+slice, ``--release -j 4``                     ``d98ca82``  **SIGNOFF PASS**, 29 passed, 5 not applicable (frozen,
+                                                           antenna, rebuilt, levels, faults), 88 minutes
+top 1.1 (C-2 part), ``--record -j 11``        ``89cbf66``  SIGNOFF FAIL on ``levels`` alone, 116 minutes (below)
+top 1.1 (C-2 part), ``--record -j 12``        ``c9f4c0c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
+                                                           rebuilt, faults, record), 89 minutes
+slice, ``-j 8``                               ``7d48c56``  **SIGNOFF PASS**, 29 passed, 5 not applicable, about 20
+                                                           minutes (the slice reads none of the port part, which was
+                                                           not yet committed)
+top 1.1, ``--record -j 10``                   ``bb9042c``  **SIGNOFF PASS**, 30 passed, 4 not applicable (antenna,
+                                                           rebuilt, faults, record), 51 minutes
+slice drc, ``--seed 31`` to ``34``, ``-j 2``  ``bb9042c``  drc passed in each, 13 to 15 minutes
+``make signoff``, ``--release``, clean        ``a99dd33``  **SIGNOFF PASS** at both levels: slice 29 passed, 5 not
+clone, empty build folder                                  applicable; top 31 passed, 3 not applicable (antenna,
+                                                           rebuilt, faults); own checks passed; 93 minutes
+top drc, ``--seed 5 -j 12``                   ``ed6345a``  drc passed, 34 minutes
+slice drc, ``--seed 35`` to ``37``, ``-j 2``  ``ed6345a``  drc passed in each, 12 to 14 minutes
+============================================  ===========  ==========================================================
 
 The slice's release run answers release 1.0's open item that ``--release``
 was not repeated after the bench changes. Its figures are within 2% of its
@@ -160,23 +161,27 @@ lists in ``runs/``).
 The slice's GDS is release 1.0's. Its release run and ``--seed`` draws 1 to
 7 and 15 checked 147 of its 228 windows; their own window lists were not
 kept, and ``runs/drc-windows-slice-earlier.txt`` holds that union as the
-earlier union file gave it. Draws 31 to 34 (``signoff run
-signoff/osd_slice.toml --only drc --seed N -j 2``, 13 to 15 minutes each)
-added 12 windows, so 159 of 228 (69.7%) are checked and 69 never. Each draw
-picks about 46 windows and most fell on windows checked before, so the 90%
-that was aimed at would take many more draws. Three drawn windows, over
-memories with nothing below M4, name no cell and count as unchecked (one of
-seed 4, one each of seeds 32 and 34).
+earlier union file gave it. Draws 31 to 37 (``signoff run
+signoff/osd_slice.toml --only drc --seed N -j 2``, 12 to 15 minutes each,
+``runs/drc-windows-slice-seeds-31-37.txt``) added 15 windows, so 162 of 228
+(71.1%) are checked and 66 never. Each draw picks about 46 windows and most
+fell on windows checked before, so the 90% that was aimed at would take many
+more draws. Four drawn windows, over memories with nothing below M4, name no
+cell and count as unchecked (one of seed 4, one each of seeds 32, 34 and
+35).
 
-For the top, the record run with both parts drew 459 windows
-(``runs/drc-windows-top-1.1.txt``). Release 1.0's five draws
+For the top, the record run with both parts drew 459 windows, and a draw
+with ``--seed 5`` (``signoff run signoff/gazipur_osd_1_1.toml --only drc
+--seed 5 -j 12``, 34 minutes for the check) 459, 238 of them not in the
+record run's draw (``runs/drc-windows-top-1.1.txt``). The release run drew the record run's
+windows again. Release 1.0's five draws
 (``runs/drc-windows-1.0.txt``) count for 1.1 only in windows that lie more
 than 30 um, the largest rule distance in the deck (the latch-up rule
 ``ACTIVE.LUP.1``), from every 10 um window that the XOR found changed; 185
 windows are that close. Together the top's windows checked for 1.1 are
-1,112 of 2,295 (48.5%), and 1,183 were never checked on 1.1's layout. The
-changed windows themselves meet 52 of the drc windows, of which the record
-run's draw checked 28. No ``--seed`` draw of the 1.1 top was run.
+1,262 of 2,295 (55.0%), and 1,033 were never checked on 1.1's layout. The
+changed windows themselves meet 52 of the drc windows, of which the two
+draws checked 40.
 
 CI
 --
@@ -190,4 +195,4 @@ Not done
 --------
 
 * The project's own positive equivalence proof (``runs/eco-release-1.1.rst``).
-* DRC windows never checked (above), and no ``--seed`` draw of the 1.1 top.
+* DRC windows never checked (above).

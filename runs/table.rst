@@ -991,3 +991,21 @@ The same layouts, after the bench and check changes since the release
      - 1.52%
      - 93.3% / 95.0%
      - 459 of 2,295, 0
+   * - drc alone, ``--seed 5``, at ``ed6345a``
+     - top 1.1
+     - partial (1)
+     -
+     -
+     -
+     -
+     -
+     - 459 of 2,295, 0
+   * - drc alone, ``--seed 35`` to ``37``, at ``ed6345a``
+     - slice
+     - partial (1 each)
+     -
+     -
+     -
+     -
+     -
+     - 45, 46, 46 of 228, 0
